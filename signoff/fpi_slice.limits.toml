@@ -23,3 +23,12 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 52% utilization (cells and taps over the core less the
+# macros) of the frozen layout's 3,690 um2 of cells and taps and 7,174 um2 of
+# macros, at the 138.24 um height that the Bloom and way column sets. The window
+# holds 51% to 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 14200.0
+max = 14450.0

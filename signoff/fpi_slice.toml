@@ -61,10 +61,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
-
-# OUTLINE
-# Fixed at RTL freeze: 106.704 x 138.240 um
-[[goal]]
-figure = "die_area_um2"
-min = 14750.0
-max = 14751.5

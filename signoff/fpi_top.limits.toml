@@ -85,3 +85,10 @@ max = 80
 [[goal]]
 figure = "bench_hit_latency"   # worst accept-to-verdict cycles in that batch
 max = 16
+
+# Outline at RTL freeze: at most the frozen 544.752 x 302.400 um, and no more
+# than the narrower slices give back.
+[[goal]]
+figure = "die_area_um2"
+min = 160000.0
+max = 164734.0

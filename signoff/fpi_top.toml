@@ -96,10 +96,3 @@ reason = "a burst is 1 or 64 beats (arlen 0 or 63), so the top two bits are alwa
 what = "unread_input"
 names = ["axi_rresp[0]"]
 reason = "OKAY and EXOKAY are both good and SLVERR and DECERR both errors, so only bit 1 is read"
-
-# OUTLINE
-# Fixed at RTL freeze: 544.752 x 302.400 um
-[[goal]]
-figure = "die_area_um2"
-min = 164732.0
-max = 164734.0
