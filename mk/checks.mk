@@ -127,9 +127,12 @@ check-clock-bad:
 check-utilization: $(CHECK_LAYOUT_TARGETS)
 	$(PYTHON) scripts/check_utilization.py --def $(SLICE_CHECKED_DEF) --platform $(CHECK_PLATFORM) --stage $(SLICE_STAGE)
 
+# One layout above the window and one below it.
 check-utilization-bad:
-	$(call expect_failure,$(CHECKS_DIR)/utilization_bad.log,$(PYTHON) scripts/check_utilization.py \
-	  --def tests/cases/utilization_bad_slice.def --platform $(CHECK_PLATFORM) --stage test,FAIL slice utilization 53)
+	$(call expect_failure,$(CHECKS_DIR)/utilization_high.log,$(PYTHON) scripts/check_utilization.py \
+	  --def tests/cases/utilization_high_slice.def --platform $(CHECK_PLATFORM) --stage test,FAIL slice utilization 53.75)
+	$(call expect_failure,$(CHECKS_DIR)/utilization_low.log,$(PYTHON) scripts/check_utilization.py \
+	  --def tests/cases/utilization_low_slice.def --platform $(CHECK_PLATFORM) --stage test,FAIL slice utilization 50.75)
 
 check-channels: $(CHECK_LAYOUT_TARGETS)
 	$(PYTHON) scripts/check_channels.py --def $(TOP_CHECKED_DEF) --lef $(SLICE_ABSTRACT) --stage $(TOP_STAGE)

@@ -6,6 +6,8 @@ import sys
 from layout_reader import FILL_OR_DECAP, footprint, kit_lefs, read_def, read_lef
 
 TARGET_PCT = 52.0
+LOW_PCT = 51.0
+HIGH_PCT = 53.0
 
 
 def core_box(layout, masters):
@@ -68,9 +70,9 @@ def main():
     utilization = 100.0 * cell_area / (core_area - macro_area)
     print(f"cells {cells} with taps, {cell_area:.1f} um2; core {x_max - x_min:.3f} x {y_max - y_min:.3f} um "
           f"= {core_area:.1f} um2; macros {macro_area:.1f} um2")
-    verdict = "PASS" if utilization <= TARGET_PCT else "FAIL"
-    print(f"{verdict} slice utilization {utilization:.1f}% on the {arguments.stage} layout "
-          f"(target {TARGET_PCT:.0f}%, at most)")
+    verdict = "PASS" if LOW_PCT <= utilization <= HIGH_PCT else "FAIL"
+    print(f"{verdict} slice utilization {utilization:.2f}% on the {arguments.stage} layout "
+          f"(target {TARGET_PCT:.0f}%, window {LOW_PCT:.0f}% to {HIGH_PCT:.0f}%)")
     return 0 if verdict == "PASS" else 1
 
 

@@ -39,15 +39,15 @@ put [lindex $blooms 1] $east_x 0 R0
 put [lindex $ways 3] $east_x $way_y R0
 
 # MIDDLE COLUMN
-# The store sits under the port edge beside the west channel, which takes all
-# the width that the east channel leaves, for the store's 512 data pins and
-# the rs_ data that leaves it for the port edge. Ways 1 and 2 stand back to
+# The store sits under the port edge beside the west channel, for its 512
+# data pins and the rs_ data that leaves it for the port edge. The east
+# channel takes the width that is left. Ways 1 and 2 stand back to
 # back on the south edge. The gap between them and the store is then a
 # corridor from the west channel to the east one, at the height where the
 # compare logic meets. With the ways right under the store, the column was a
 # wall across the slice's middle, and nets between the channels were routed
 # round it.
-set middle_x [snap [expr {$width - $column_width - $east_channel - 2 * $way_width}] $width_step]
+set middle_x [snap [expr {$column_width + $west_channel}] $width_step]
 set store_y [expr {floor(($height - $store_band - $store_height) / $height_step) * $height_step}]
 put [lindex $stores 0] $middle_x $store_y R0
 set middle_way_y 0.0
@@ -65,7 +65,7 @@ foreach spare_x [list [expr {$middle_x - $halo - $spare_width}] [expr {$middle_x
 # the rails of the two top rows then have no via to them. Those rows are cut,
 # because the cells in them read up to 9 mV of drop on VSS.
 foreach row [$block getRows] {
-  if {[microns [[$row getBBox] yMax]] > $height - 2 * 0.27 + 0.001} {
+  if {[microns [[$row getBBox] yMax]] > $height - $cut_rows * 0.27 + 0.001} {
     odb::dbRow_destroy $row
   }
 }

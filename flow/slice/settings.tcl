@@ -1,19 +1,17 @@
 # OUTLINE
 set utilization 0.52
+# Cells and taps of the routed slice over its synthesized cells: 3,690 over
+# 2,954 um2 in sign-off run 6 of the slice (c05d210).
+set layout_growth 1.249
+set cut_rows 2                     ;# under the port edge, see macros.tcl
 set halo 2.0                       ;# keep-out round every macro, rows cut
-set west_channel_min 20.0          ;# pin side of the in-flight store, takes any spare width
-set east_channel 18.0
+set west_channel 19.136            ;# pin side of the in-flight store and ways 0 and 1
+set east_channel_min 16.0          ;# ways 2 and 3 and Bloom bank 1, takes any spare width
 set north_band 6.0                 ;# pin escape above the edge columns
 set store_band 15.12               ;# above the store, where the rs_ pins turn west and east
 set macro_gap 2.16                 ;# between stacked macros in a column
 set width_step 0.432               ;# site and M5 track grid both
 set height_step 2.16               ;# row and M4 track grid both
-
-# ALLOWANCE OVER THE SYNTHESIZED CELLS
-set tree_share 0.03
-set repair_share 0.08
-set hold_cells_per_sram_input 3
-set hold_cell BUFx2_ASAP7_75t_R
 
 # MACROS
 # Masters and instance name patterns, west to east. Edge columns carry a Bloom

@@ -8,7 +8,7 @@ ROW ROW_0 asap7sc7p5t 0 0 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 0 270 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 0 540 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 0 810 N DO 100 BY 1 STEP 54 0 ;
-COMPONENTS 25 ;
+COMPONENTS 26 ;
     - tap_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) FS ;
     - tap_1 TAPCELL_ASAP7_75t_R + FIXED ( 0 270 ) N ;
     - tap_2 TAPCELL_ASAP7_75t_R + FIXED ( 0 540 ) FS ;
@@ -30,6 +30,7 @@ COMPONENTS 25 ;
     - inverter_1 INVx1_ASAP7_75t_R + PLACED ( 4806 270 ) N ;
     - inverter_2 INVx1_ASAP7_75t_R + PLACED ( 1080 540 ) FS ;
     - inverter_3 INVx1_ASAP7_75t_R + PLACED ( 108 810 ) N ;
+    - inverter_4 INVx1_ASAP7_75t_R + PLACED ( 270 810 ) N ;
     - decap_0 DECAPx2_ASAP7_75t_R + PLACED ( 1242 540 ) FS ;
     - decap_1 DECAPx2_ASAP7_75t_R + PLACED ( 1566 540 ) FS ;
     - fill_0 FILLER_ASAP7_75t_R + PLACED ( 4968 0 ) FS ;
