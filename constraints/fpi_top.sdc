@@ -101,11 +101,28 @@ if {$mode eq "func"} {
 }
 
 # CLOCK CROSSINGS
-# The ring handshake crosses between clk and ring_clk through fpi_sync, request and acknowledge as levels with their data held
-# stable, so each path is bounded to one clk period and needs no hold check
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# No hold check between the asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# No hold check between the asynchronous clocks
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# The ring handshake crosses between clk and ring_clk through two-flop synchronizers, request and acknowledge as levels
+# with their data held stable until the level is seen. Only these registers are bounded, to one clk period and with no
+# hold check, so that any other path between the two clocks is timed as it stands and shows up.
+set ring_request [get_cells {u_ring.req$*}]
+set ring_request_data [get_cells {u_ring.req_write$* u_ring.req_addr* u_ring.req_data*}]
+set regs_acknowledge [get_cells {u_regs.ack$*}]
+set regs_answer [get_cells {u_regs.ack_data* u_regs.ack_error$*}]
+set clk_ready [get_cells {clk_domain_ready$*}]
+set request_sync [get_cells {u_regs.u_req_sync.meta$*}]
+set acknowledge_sync [get_cells {u_ring.u_ack_sync.meta$*}]
+set ready_sync [get_cells {u_ring.u_ready_sync.meta$*}]
+
+# ring_clk to clk: the request level into its synchronizer, and the frame it holds into the registers
+set_max_delay 1000 -ignore_clock_latency -from $ring_request -to $request_sync
+set_max_delay 1000 -ignore_clock_latency -from $ring_request_data -to [get_clocks clk]
+set_false_path -hold -from $ring_request -to $request_sync
+set_false_path -hold -from $ring_request_data -to [get_clocks clk]
+
+# clk to ring_clk: the acknowledge and the clk domain's reset state into their synchronizers, and the answer
+set_max_delay 1000 -ignore_clock_latency -from $regs_acknowledge -to $acknowledge_sync
+set_max_delay 1000 -ignore_clock_latency -from $clk_ready -to $ready_sync
+set_max_delay 1000 -ignore_clock_latency -from $regs_answer -to [get_clocks ring_clk]
+set_false_path -hold -from $regs_acknowledge -to $acknowledge_sync
+set_false_path -hold -from $clk_ready -to $ready_sync
+set_false_path -hold -from $regs_answer -to [get_clocks ring_clk]
