@@ -3,9 +3,9 @@ fpi_slice,bench_batch_cycles,76
 fpi_slice,bench_batch_end_ns,1924.5
 fpi_slice,bench_batch_start_ns,1848.5
 fpi_slice,bench_hit_latency,12
-fpi_slice,cell_area_um2,3635.49
-fpi_slice,core_area_um2,14693.1
-fpi_slice,die_area_um2,14750.8
+fpi_slice,cell_area_um2,3601.3
+fpi_slice,core_area_um2,14276.7
+fpi_slice,die_area_um2,14332.7
 fpi_slice,excepted_endpoints,0
 fpi_slice,exceptions,2
 fpi_slice,hold_slack_ns,0.011011
