@@ -216,13 +216,29 @@ slice, and never overridden at an instance. The first synthesis gave 19,489
 cells at 8 entries, 20,135 at 9 and 23,924 at 16, so it is 9 (run record
 ``runs/inflight_entries.rst``).
 
-Slice core, at the specification's 52% utilization (standard-cell area over
-core area less macros):
+The slice outline puts the routed layout's cells and taps at the
+specification's 52% of the rows outside the macros. The outline was fixed
+at RTL freeze from the first routed layout, which came out at 49.1% in an
+outline derived from an allowance for scan, tree, hold and repair cells.
+The width now comes from the growth that layout measured instead:
 
 * macros: 2 x 16.72 x 84 + 4 x 16.72 x 42 + 33.25 x 46.8 = 7,174 um2,
-* standard cells: about 20,000 cells, near 3,200 um2 after scan, the clock
-  tree, hold cells, the credit queues and repair,
-* core: 7,174 + 3,200 / 0.52 = 13,330 um2, for example 95 x 140 um.
+* height: 138.24 um, set by the Bloom bank and way stacked at each edge with
+  the pin band above them; the two rows under the port edge are cut, so the
+  rows span 137.70 um,
+* cells and taps: 2,954 um2 of synthesized cells times 1.249, the growth from
+  synthesis to the routed layout of the first sign-off pass (3,690 um2),
+* width: (3,690 / 0.52 + 7,174) / 137.70 = 103.63 um, rounded to the 0.432 um
+  site step, 103.680 um,
+* die: 103.680 x 138.240 um = 14,332.7 um2, inside the specification's window
+  of 14,200 to 14,450 um2.
+
+The routed slice holds 3,657 um2 of cells and taps, 51.49%
+(``runs/slice_outline.rst``). The script ``flow/slice/floorplan.tcl`` does the
+same arithmetic on the netlist it is given.
+
+The top is 44.928 + 4 x 103.680 + 3 x 10.8 + 40.176 = 532.656 um wide (west
+strip, slices, channels, east strip) and 302.4 um high, 161,075 um2.
 
 Top: 9 x 33.25 x 84 + 16.72 x 42 = 25,839 um2 of macros and about 18,000
 cells of its own.
@@ -272,8 +288,9 @@ Slice: ports on the north edge. Macro pins are on M4 along one vertical edge,
 so every macro faces its pin edge to the logic (R0 or MY). The Bloom banks
 and two ways stand along the west and east edges, the other two ways back to
 back in the middle, and the in-flight store near the north edge beside the
-in-flight table, with about 20 um of channel on its pin side for its 512 data
-pins. Room is left beside the bucket ways' write logic for a later change of
+in-flight table. The store's pin side faces a west channel of 19.136 um for
+its 512 data pins, and the east channel takes the remaining 17.664 um; three
+splits were compared at global route (``runs/slice_outline.rst``). Room is left beside the bucket ways' write logic for a later change of
 up to 150 cells.
 
 Top: the four slices in one row along the south edge, all R0, with plain
