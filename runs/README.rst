@@ -210,6 +210,66 @@ capacity or more).
      - 11635
      - 
      - `signoff_pass.rst`_
+   * - channels 20.0 / 16.8 um
+     - slice
+     - c05d210
+     - global route
+     - -24.2
+     - -24.2
+     - +12.2
+     - none (4.3% over 100%)
+     - 
+     - 
+     - 
+     - `slice_outline.rst`_
+   * - channels 19.136 / 17.664 um
+     - slice
+     - c05d210
+     - global route
+     - -2.2
+     - -2.2
+     - +12.8
+     - none (4.0% over 100%)
+     - 
+     - 
+     - 
+     - `slice_outline.rst`_
+   * - channels 20.864 / 15.936 um
+     - slice
+     - c05d210
+     - global route
+     - -32.5
+     - -32.5
+     - +12.9
+     - none (4.7% over 100%)
+     - 
+     - 
+     - 
+     - `slice_outline.rst`_
+   * - 52% outline
+     - slice
+     - c05d210 (layout 07ee86d)
+     - routed, GDS, sign-off run 7
+     - +29.6
+     - 0
+     - +8.8
+     - none
+     - 0
+     - 3601
+     - 51.49%
+     - `slice_outline.rst`_
+   * - 52% outline
+     - top
+     - c05d210 (layout 07ee86d)
+     - routed, GDS, sign-off run 4
+     - +57.9
+     - 0
+     - +6.6 (shift)
+     - none
+     - 0
+     - 11687
+     - 
+     - `signoff_outline.rst`_
 
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
@@ -218,3 +278,5 @@ capacity or more).
 .. _top_route.rst: top_route.rst
 .. _signoff_first.rst: signoff_first.rst
 .. _signoff_pass.rst: signoff_pass.rst
+.. _slice_outline.rst: slice_outline.rst
+.. _signoff_outline.rst: signoff_outline.rst
