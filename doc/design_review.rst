@@ -4,7 +4,8 @@ Design review table
 The plan was reviewed twice before design work, from the requirements and the
 plan alone, by working concrete cases through it. The first review found
 DR-01 to DR-12, the second SR-1 to SR-5. The protocol models and our own work
-added the rows after those. Each row names the test or run that covers it.
+added the rows after those, and a review of the first routed
+layouts gave LR-1 to LR-7. Each row names the test or run that covers it.
 Bench runs are named by their plusargs (``test=review`` and so on), model
 tests by their pytest name, and Murphi models by file.
 
@@ -235,6 +236,30 @@ tests by their pytest name, and Murphi models by file.
      - low
      - The specification now says any slice. The RTL is unchanged.
      - no case yet offers another slice's lookup while one slice is low
+   * - LR-1
+     - The frozen slice routed at 49.1% utilization against the
+       specification's 52%, because its width came from an allowance for
+       scan, tree, hold and repair cells (3,912 um2) where the layout used
+       3,690 um2. The own check passed it, since it read 52% as a ceiling.
+     - high
+     - The outline is derived from the growth measured from synthesis to
+       the routed layout, 103.680 x 138.240 um, with the channels re-split
+       at global route (west 19.136 um, east 17.664 um). The check holds
+       51% to 53%.
+     - ``runs/slice_outline.rst`` (51.49%, slice sign-off run 7), bad cases
+       ``tests/cases/utilization_high_slice.def`` and
+       ``utilization_low_slice.def`` in ``make own-checks``
+   * - LR-6
+     - The exceptions between ``clk`` and ``ring_clk`` named the two clocks,
+       so any path between them, expected or not, was bounded to 1 ns and
+       never timed as it stood.
+     - low
+     - The exceptions name the ring handshake's launch registers, their
+       synchronizers' first stages and the held frame, found by query.
+     - top sign-off run 4 (``crossings``, ``exceptions`` and ``slack``
+       pass with 14 scoped exceptions); a static timing session on the top
+       netlist found no path between the clocks outside them
+       (``runs/signoff_outline.rst``)
 
 Surviving mutants
 -----------------
