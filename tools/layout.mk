@@ -182,22 +182,81 @@ $(PNR_DIR)/%/final.spef: $(PNR_DIR)/%/10_route.odb scripts/extract_spef.tcl
 	@ODB_FILE=$< SPEF_FILE=$@ THREADS=$(PNR_THREADS) $(LAYPNR) -exit scripts/extract_spef.tcl > $(PNR_DIR)/$*/spef.log 2>&1 \
 	  || { tail -30 $(PNR_DIR)/$*/spef.log; exit 1; }
 
-.PHONY: handoff
-handoff: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/slice/final.spef \
-         $(PNR_DIR)/top/final.gds $(TOP_VIEWS) $(PNR_DIR)/top/final.spef
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/fpi_slice $(HANDOFF_DIR)/fpi_top
-	cp $(PNR_DIR)/slice/final.gds $(HANDOFF_DIR)/fpi_slice/fpi_slice.gds
-	cp $(SLICE_VIEWS) $(HANDOFF_DIR)/fpi_slice/
-	cp $(PNR_DIR)/slice/final.v $(HANDOFF_DIR)/fpi_slice/fpi_slice.v
-	cp $(PNR_DIR)/slice/final.spef $(HANDOFF_DIR)/fpi_slice/fpi_slice.spef
-	cp $(SLICE_SDC) $(HANDOFF_DIR)/fpi_slice/fpi_slice.sdc
-	cp $(PNR_DIR)/top/final.gds $(HANDOFF_DIR)/fpi_top/fpi_top.gds
-	cp $(TOP_VIEWS) $(HANDOFF_DIR)/fpi_top/
-	cp $(PNR_DIR)/top/final.v $(HANDOFF_DIR)/fpi_top/fpi_top.v
-	cp $(PNR_DIR)/top/final.spef $(HANDOFF_DIR)/fpi_top/fpi_top.spef
-	cp $(TOP_SDC) $(HANDOFF_DIR)/fpi_top/fpi_top.sdc
-	@ls -l $(HANDOFF_DIR)/*
+# copy_views LEVEL, FOLDER, LAYOUT FOLDER, SPEF, SDC, VIEW FILES
+define copy_views
+	@mkdir -p $(2)/$(1)
+	cp $(3)/final.gds $(2)/$(1)/$(1).gds
+	cp $(6) $(2)/$(1)/
+	cp $(3)/final.v $(2)/$(1)/$(1).v
+	cp $(4) $(2)/$(1)/$(1).spef
+	cp $(5) $(2)/$(1)/$(1).sdc
+endef
+
+# REVISION B
+# Revision B changes only the slice, by the ECO on its routed database
+# (tools/eco.mk). The top's logic and layout are frozen, so its database is
+# the base top's, taken with the ECO slice's GDS and views.
+ECO_SLICE_DIR ?= $(PNR_DIR)/slice_eco
+TOP_ECO_DIR ?= $(PNR_DIR)/top_eco
+ECO_SLICE_VIEWS := $(ECO_SLICE_DIR)/fpi_slice.lef \
+                   $(foreach corner,slow typical fast,$(ECO_SLICE_DIR)/fpi_slice_$(corner).lib)
+TOP_ECO_VIEWS := $(TOP_ECO_DIR)/fpi_top.lef \
+                 $(foreach corner,slow typical fast,$(TOP_ECO_DIR)/fpi_top_$(corner).lib)
+PNR_ENV_top_eco = FLOW_DIR=$(CURDIR)/flow LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=top BUILD_DIR=$(TOP_ECO_DIR) THREADS=$(PNR_THREADS) \
+  BLOCK_LEFS="$(ECO_SLICE_DIR)/fpi_slice.lef" \
+  BLOCK_LIBS_SLOW="$(ECO_SLICE_DIR)/fpi_slice_slow.lib" \
+  BLOCK_LIBS_TYPICAL="$(ECO_SLICE_DIR)/fpi_slice_typical.lib" \
+  BLOCK_LIBS_FAST="$(ECO_SLICE_DIR)/fpi_slice_fast.lib"
+
+.PHONY: top-eco top-eco-views
+$(TOP_ECO_DIR)/10_route.odb: $(PNR_DIR)/top/10_route.odb
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/top/final.def $(PNR_DIR)/top/final.v $(@D)/
+	cp $< $@
+
+$(TOP_ECO_DIR)/final.gds: $(TOP_ECO_DIR)/10_route.odb $(ECO_SLICE_DIR)/final.gds flow/gds.py
+	@klayout -zz -r flow/gds.py -rd tech=$(GDS_TECH) -rd lefs="$(KIT_LEFS) $(ECO_SLICE_DIR)/fpi_slice.lef" \
+	  -rd def_file=$(TOP_ECO_DIR)/final.def -rd design=fpi_top -rd cells="$(KIT_GDS)" \
+	  -rd blocks=$(ECO_SLICE_DIR)/final.gds -rd allow_empty='^fakeram' -rd out_file=$@ \
+	  > $(TOP_ECO_DIR)/gds.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/gds.log; exit 1; }
+
+$(TOP_ECO_DIR)/views.sdc: $(TOP_SDC) | $(TOP_ECO_DIR)/10_route.odb
+	grep -v set_driving_cell $< > $@
+
+$(TOP_ECO_DIR)/fpi_top.lef: $(TOP_ECO_DIR)/10_route.odb flow/views.tcl $(PNR_COMMON)
+	@$(PNR_ENV_top_eco) VIEW=lef $(LAYPNR) -exit flow/views.tcl > $(TOP_ECO_DIR)/views_lef.log 2>&1 \
+	  || { tail -30 $(TOP_ECO_DIR)/views_lef.log; exit 1; }
+
+$(TOP_ECO_DIR)/fpi_top_%.lib: $(TOP_ECO_DIR)/10_route.odb $(TOP_ECO_DIR)/views.sdc $(ECO_SLICE_VIEWS) flow/views.tcl $(PNR_COMMON)
+	@$(PNR_ENV_top_eco) VIEW=$* SDC_FILE=$(TOP_ECO_DIR)/views.sdc $(LAYPNR) -exit flow/views.tcl \
+	  > $(TOP_ECO_DIR)/views_$*.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/views_$*.log; exit 1; }
+
+top-eco: $(TOP_ECO_DIR)/final.gds
+top-eco-views: $(TOP_ECO_VIEWS)
+
+.PHONY: handoff handoff-base handoff-revb
+handoff: handoff-base handoff-revb
+
+# Each revision's folder has a manifest that names the commit and, for each
+# level, the sign-off run that judged the layout its views come from.
+handoff-base: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/slice/final.spef \
+              $(PNR_DIR)/top/final.gds $(TOP_VIEWS) $(PNR_DIR)/top/final.spef
+	@rm -rf $(HANDOFF_DIR)/base
+	$(call copy_views,fpi_slice,$(HANDOFF_DIR)/base,$(PNR_DIR)/slice,$(PNR_DIR)/slice/final.spef,$(SLICE_SDC),$(SLICE_VIEWS))
+	$(call copy_views,fpi_top,$(HANDOFF_DIR)/base,$(PNR_DIR)/top,$(PNR_DIR)/top/final.spef,$(TOP_SDC),$(TOP_VIEWS))
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/base --revision base \
+	  --report fpi_slice=build/signoff/fpi_slice_whole/report.json --layout fpi_slice=$(PNR_DIR)/slice/final.def \
+	  --report fpi_top=build/signoff/fpi_top_whole/report.json --layout fpi_top=$(PNR_DIR)/top/final.def
+
+# The top's wires are the base top's, so revision B takes its SPEF.
+handoff-revb: $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE_DIR)/final.spef \
+              $(TOP_ECO_DIR)/final.gds $(TOP_ECO_VIEWS) $(PNR_DIR)/top/final.spef
+	@rm -rf $(HANDOFF_DIR)/revb
+	$(call copy_views,fpi_slice,$(HANDOFF_DIR)/revb,$(ECO_SLICE_DIR),$(ECO_SLICE_DIR)/final.spef,$(SLICE_SDC),$(ECO_SLICE_VIEWS))
+	$(call copy_views,fpi_top,$(HANDOFF_DIR)/revb,$(TOP_ECO_DIR),$(PNR_DIR)/top/final.spef,$(TOP_SDC),$(TOP_ECO_VIEWS))
+	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/revb --revision B \
+	  --report fpi_slice=build/signoff/fpi_slice_eco_whole/report.json --layout fpi_slice=$(ECO_SLICE_DIR)/final.def \
+	  --report fpi_top=build/signoff/fpi_top_eco_whole/report.json --layout fpi_top=$(TOP_ECO_DIR)/final.def
 
 # FLOORPLAN AND SCAN CHECK
 # The case in tests/cases breaks the rules on purpose and must be refused.
