@@ -66,8 +66,7 @@ module fpi_slice
   output logic st_ready,                   // sweep after reset done
   output logic st_bloom_busy,
   output logic st_false_match,             // one-cycle events
-  output logic st_stale_way,
-  output logic st_lost_way
+  output logic st_stale_way
 );
 
   logic rst_q;
@@ -102,9 +101,6 @@ module fpi_slice
   // Scan chains are stitched after placement.
   assign scan_out = '0;
 
-  // Every fill done that is not failed brings a locator, so no replay goes without one.
-  assign st_lost_way = 1'b0;
-
   // INPUT QUEUES
   logic stream_valid;
   logic stream_release;
@@ -125,7 +121,6 @@ module fpi_slice
   logic [BUCKET_BITS-1:0] insert_bucket;
   logic [SIG_BITS-1:0] insert_signature;
   logic [LOCATOR_BITS-1:0] insert_locator;
-  logic [1:0] insert_count;
   logic take_insert;
 
   fpi_slice_input u_input (
@@ -163,7 +158,6 @@ module fpi_slice
     .insert_bucket(insert_bucket),
     .insert_signature(insert_signature),
     .insert_locator(insert_locator),
-    .insert_count(insert_count),
     .take_insert(take_insert),
     .busy(input_busy)
   );
@@ -239,8 +233,6 @@ module fpi_slice
     .clear_bucket(clear_bucket),
     .clear_way(clear_way),
     .take_clear(take_clear),
-    .insert_count(insert_count),
-    .take_insert(take_insert),
     .vf_valid(vf_valid),
     .vf_entry(vf_entry),
     .vf_way(vf_way),
