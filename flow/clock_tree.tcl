@@ -9,6 +9,24 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 
+# ROOT CLOCK GATE
+# A clock gate at a level's root takes its enable a whole tree ahead of the
+# registers. In the slice that enable comes from the ports' valids, and was
+# the tightest setup path, so the gate takes a faster twin of the same
+# footprint there.
+if {[info exists root_gate_master]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match $root_gate_pattern [$inst getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster $root_gate_master]
+      incr swapped
+    }
+  }
+  if {$swapped == 0} {
+    error "no clock gate matches $root_gate_pattern"
+  }
+}
+
 # Cells that the tree builder adds, by master name.
 proc is_tree_cell {inst} {
   return [regexp {^(BUF|INV|CLKBUF)} [[$inst getMaster] getName]]

@@ -67,6 +67,8 @@ set min_clock_layer M4
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set root_gate_pattern u_clock_gate.u_icg
+set root_gate_master ICGx1_ASAP7_75t_L  ;# 23 ps less setup than the RVT gate
 set clock_max_skew 30              ;# ps, of the 100 shared with the top
 set clock_max_slew 60              ;# ps
 set clock_cluster_size 32
