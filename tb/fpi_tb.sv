@@ -1454,6 +1454,8 @@ module fpi_tb;
     for (int spacing = 1; spacing <= 5; spacing++)
       for (int lead = 0; lead < 2; lead++)
         case_pairs_after_reset(spacing, lead);
+    for (int lead = -3; lead <= 6; lead++)
+      case_pair_behind_held(lead);
   endtask
 
   // rst_n during a Bloom clear sweep, while lookups and releases wait in slice 0's queues,
@@ -1463,8 +1465,7 @@ module fpi_tb;
     for (int i = 0; i < 400; i++)
       void'(offer(fresh_hash(0)));
     wait_accepted(lookups_counted + 60);
-    clear_requested(departed_serial);
-    ring_write(REG_CONTROL, 32'd1);
+    bloom_clear_start();
     cycles(delay);
     clk_reset_pulse(rst_minimum_ns, 0);
     wait_ready();
@@ -1485,8 +1486,7 @@ module fpi_tb;
     for (int i = 0; i < 400; i++)
       void'(offer(fresh_hash(0)));
     wait_accepted(lookups_counted + 60);
-    clear_requested(departed_serial);
-    ring_write(REG_CONTROL, 32'd1);
+    bloom_clear_start();
     cycles(40);
     clk_reset_pulse(rst_minimum_ns, 0);
     wait_ready();
@@ -1495,6 +1495,52 @@ module fpi_tb;
       void'(offer(fresh_hash(0), (i == 0) ? 0 : (i == 1) ? lead : spacing));
     wait_quiet();
     check_counters($sformatf("after lookups %0d cycles apart following rst_n in a Bloom clear", spacing + 1));
+  endtask
+
+  // A release and a lookup reach slice 0 together while four lookups wait at S0 in a Bloom
+  // clear. The order queue has no reset, so the places above the four can still hold releases
+  // queued before rst_n, and the lookup must still be taken as a lookup. The lead moves the
+  // fifth lookup's offer against the departure of the held verdict, whose release it meets.
+  task automatic case_pair_behind_held(int lead);
+    // releases queued behind two held lookups, then rst_n
+    res_ready_percent = 0;
+    for (int i = 0; i < 5; i++)
+      void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 5);
+    cycles(20);
+    bloom_clear_start();
+    for (int i = 0; i < 2; i++)
+      void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 2);
+    cycles(10);
+    res_ready_percent = 100;
+    cycles(20);
+    clk_reset_pulse(rst_minimum_ns, 0);
+    wait_ready();
+
+    // a lookup whose verdict is held, then four lookups held by a clear
+    res_ready_percent = 0;
+    void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 1);
+    cycles(20);
+    bloom_clear_start();
+    for (int i = 0; i < 4; i++)
+      void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 4);
+    cycles(10);
+
+    // the held verdict leaves and its release meets the next lookup
+    if (lead >= 0) begin
+      res_ready_percent = 100;
+      void'(offer(fresh_hash(0), lead));
+    end else begin
+      void'(offer(fresh_hash(0)));
+      cycles(-lead);
+      res_ready_percent = 100;
+    end
+    bloom_clear_finish();
+    wait_quiet();
+    check_counters($sformatf("after a release and a lookup together behind four held lookups (lead %0d)", lead));
   endtask
 
   // Ways written before rst_n are gone after its sweep. Four signatures fill every way of
@@ -1813,11 +1859,19 @@ module fpi_tb;
 
   // BLOOM CLEAR
   task automatic bloom_clear();
+    bloom_clear_start();
+    bloom_clear_finish();
+  endtask
+
+  task automatic bloom_clear_start();
+    clear_requested(departed_serial);
+    ring_write(REG_CONTROL, 32'd1);
+  endtask
+
+  task automatic bloom_clear_finish();
     bit [31:0] control;
     bit [31:0] status;
     int polls = 0;
-    clear_requested(departed_serial);
-    ring_write(REG_CONTROL, 32'd1);
     ring_read(REG_CONTROL, control);
     ring_read(REG_STATUS, status);
     if (control[0] != 1'b1)
