@@ -1346,6 +1346,62 @@ module fpi_tb;
     end
   endtask
 
+  // OW-4: one slice runs low on in-flight entries with the memory holding every read beat, and
+  // lookups for the other three slices are then offered. fp_ready does not depend on the
+  // fingerprint offered, so it stays 0 and none of them is taken until the low slice's
+  // verdicts have come.
+  task automatic case_other_slices_wait(int low_slice);
+    bit [255:0] misses[$];
+    bit [15:0] others[$];
+    int taken;
+    int still = 0;
+    int waited = 0;
+    int ready_edges = 0;
+    longint start;
+
+    for (int i = 0; i < fpi_pkg::INFLIGHT_ENTRIES + 2; i++) begin
+      misses.push_back(stored_hash(new_container(), low_slice + 4 * i));
+      void'(offer(misses[i]));
+    end
+    wait_quiet();
+
+    // the low slice fills up
+    beat_gap_percent = 100;
+    foreach (misses[i])
+      void'(offer(misses[i]));
+    while (still < 64 && waited < 2000) begin
+      taken = lookups_counted;
+      @(posedge clk);
+      waited++;
+      still = (lookups_counted == taken) ? still + 1 : 0;
+    end
+    stimulus.delete();
+
+    // lookups for every other slice
+    taken = lookups_counted;
+    start = clk_cycle;
+    for (int i = 0; i < 12; i++)
+      others.push_back(offer(fresh_hash((low_slice + 1 + i % 3) % 4)));
+    repeat (200) begin
+      @(posedge clk);
+      if (fp_ready === 1'b1)
+        ready_edges++;
+    end
+    if (lookups_counted != taken || ready_edges != 0)
+      fail($sformatf("OW-4 (slice %0d low): %0d lookups for other slices taken and fp_ready high at %0d edges while the slice had no entry to spare, expected none",
+                     low_slice, lookups_counted - taken, ready_edges));
+    else
+      note($sformatf("OW-4 (slice %0d low): fp_ready stayed 0 for 200 cycles with lookups for the other slices offered",
+                     low_slice));
+
+    // released memory
+    memory_defaults();
+    wait_quiet();
+    foreach (others[i])
+      if (!record_of.exists(int'(others[i])) || record_of[int'(others[i])].accept <= start)
+        fail($sformatf("OW-4 (slice %0d low): lookup %0d for another slice got no verdict", low_slice, i));
+  endtask
+
   task automatic test_pipeline();
     start_up();
     configure(18, 64'h0000_0003_0000_0000, 64'h0000_0400_0000_0000);
@@ -1371,6 +1427,8 @@ module fpi_tb;
     case_rob_full(2, 1);
     case_entry_margin(0, 0);
     case_entry_margin(3, 1);
+    case_other_slices_wait(0);
+    case_other_slices_wait(2);
     check_counters("after the pipeline cases");
   endtask
 
