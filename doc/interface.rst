@@ -579,3 +579,88 @@ address changes nothing and returns ``error`` = 1 only for an unknown address.
 A read of an unknown address returns 0 with ``error`` = 1. Configuration
 registers must be written only while no lookup is in flight. The Bloom clear
 may be requested at any time.
+
+Clock gates and macro enables
+-----------------------------
+
+Clock gating and the chip enables of the SRAM macros change nothing at the
+ports. We state their rules on the pins of the kit's clock gate cells
+(``CLK``, ``GCLK``) and of the macros (``clk``, ``ce_in``), for a testbench
+that can see them. The rules hold while ``scan_en`` is 0, since scan shift
+opens every gate. A macro is accessed at a rising edge of its ``clk`` pin at
+which ``ce_in`` is 1.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Number
+     - Open in
+   * - slice clock
+     - one in each slice
+     - the slice's reset, every cycle in which a lookup, release, insert,
+       verify outcome, fill-done, result credit or Bloom clear request
+       reaches the slice, and every cycle in which the slice still holds work
+       (queued items, an operation in S1 to S4, a pending replay, way clear
+       or miss request, a Bloom sweep)
+   * - data bank clock
+     - one for each of the eight data banks
+     - the cycles in which that bank is read for a verify or written by a
+       fill
+
+.. list-table:: Macro accesses
+   :header-rows: 1
+
+   * - Macro
+     - Number
+     - Clock
+     - Accessed for
+   * - Bloom summary, 256x128
+     - two in each slice
+     - slice clock
+     - a probe read, a set write, each row of the reset and clear sweeps
+   * - bucket way, 256x64
+     - four in each slice
+     - slice clock
+     - the S0 read of a lookup, insert or way clear, a write of that way,
+       each row of the reset sweep
+   * - in-flight store, 64x256
+     - one in each slice
+     - slice clock
+     - the write of an allocating lookup, the read for an in-flight match or
+       a replay
+   * - fingerprint hold, 256x256
+     - one
+     - ``clk``
+     - the write at dispatch, the miss handler's read
+   * - data bank, 256x256
+     - eight
+     - its data bank clock
+     - a verify read, a fill write
+   * - reorder buffer, 256x64
+     - one
+     - ``clk``
+     - a completion write, a head read
+
+Note that a bucket way write can be left with its ``ce_in`` at 1 when the
+slice clock stops. It lands at the next edge of that clock, so a check of the
+enable level alone would report an access that never happens.
+
+The block is quiet at a ``clk`` edge when all of these hold:
+
+* ``rst_n`` is 1, and ``fp_ready`` has been 1 since ``rst_n`` last rose,
+* every accepted lookup has had its verdict taken, and no lookup is accepted
+  at the edge,
+* ``axi_arvalid`` and ``axi_rvalid`` are 0, and no read is outstanding,
+* no Bloom clear is running, counted from the ring write that sets
+  ``CONTROL`` bit 0 until ``CONTROL`` reads 0 again.
+
+The rules are:
+
+1. From the 16th edge in a row at which the block is quiet, until an edge at
+   which it is not, no slice clock and no data bank clock rises and no macro
+   is accessed.
+2. Where the block would be quiet but for a Bloom clear, from the 16th such
+   edge in a row only the Bloom summary macros are accessed. The slice clocks
+   run for the sweep.
+3. A data bank's clock rises only at an edge at which that bank is accessed.
