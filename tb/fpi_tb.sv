@@ -1923,6 +1923,7 @@ module fpi_tb;
 
   task automatic bloom_clear_start();
     clear_requested(departed_serial);
+    clear_running = 1;
     ring_write(REG_CONTROL, 32'd1);
   endtask
 
@@ -1943,6 +1944,7 @@ module fpi_tb;
     if (control[0])
       fail("the Bloom clear never finished");
     clear_finished(accepted_serial);
+    clear_running = 0;
   endtask
 
   task automatic test_bloom_clear();

@@ -37,6 +37,7 @@ package fpi_tb_pkg;
   localparam int ROB_SLOTS = 256;
   localparam int RING_TAKEN_CYCLES = 12;    // a taken frame leaves within this
   localparam int RESERVED_BUCKET = 255;     // bucket row kept out of bulk containers
+  localparam int QUIET_EDGES = 16;          // gates closed and macros off this long into a quiet period
 
   // RUN STATE
   int errors = 0;
@@ -50,6 +51,52 @@ package fpi_tb_pkg;
 
   function automatic void note(string message);
     $display("NOTE at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // CLOCK GATE AND MACRO ENABLE RULES
+  // Used by the monitors that the gating runs bind into the clock gates and macros.
+  int gates_watched = 0;
+  int macros_watched = 0;
+  int banks_watched = 0;
+  int gating_faults = 0;
+  int latest_quiet_activity = -1;
+  string latest_quiet_where = "none";
+  int clear_accesses = 0;       // slice clock edges and Bloom accesses well into a clear of a quiet block
+
+  function automatic void gating_fail(string message);
+    gating_faults++;
+    fail(message);
+  endfunction
+
+  // A clock edge of a gate or an access of a macro, with the quiet counts up to the edge before.
+  // Only the slice clocks and the Bloom banks may run on in a Bloom clear of a quiet block.
+  function automatic void gating_seen(string where, string what, int quiet, int clearing, bit in_clear);
+    if (quiet > latest_quiet_activity) begin
+      latest_quiet_activity = quiet;
+      latest_quiet_where = where;
+    end
+    if (quiet >= QUIET_EDGES)
+      gating_fail($sformatf("%s: %s %0d edges into a quiet period", where, what, quiet));
+    if (clearing >= QUIET_EDGES && !in_clear)
+      gating_fail($sformatf("%s: %s %0d edges into a Bloom clear of a quiet block", where, what, clearing));
+    else if (clearing >= QUIET_EDGES)
+      clear_accesses++;
+  endfunction
+
+  // Synthesis keeps the hierarchy in the flattened names, so the macros are told apart by name.
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit is_data_bank(string path);
+    return path_has(path, "u_banks");
+  endfunction
+
+  function automatic bit is_bloom_bank(string path);
+    return path_has(path, "u_bloom");
   endfunction
 
   // RANDOM NUMBERS
@@ -337,6 +384,9 @@ package fpi_tb_pkg;
   int copies_counted = 0;
   longint last_verdict_cycle = 0;
   int most_held[4] = '{0, 0, 0, 0};   // entries surely held in one slice
+  bit clear_running = 0;        // a Bloom clear from its request until CONTROL reads 0
+  int quiet_edges = 0;          // edges in a row at which the block was quiet
+  int clear_edges = 0;          // the same, but for a Bloom clear running
 
   // AXI MODEL STATE
   int memory_latency_least = 10;

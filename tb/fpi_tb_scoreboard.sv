@@ -196,7 +196,18 @@ module fpi_tb_scoreboard
       valid_seen = 0;
       offer_waiting = 0;
       rules_reset();
+      clear_running = 0;
       clk_reset_seen = 1;
+    end
+
+    // QUIET BLOCK
+    if (rst_n === 1'b1 && domain_ready && pending.size() == 0 && !(fp_valid === 1'b1 && fp_ready === 1'b1)
+        && axi_arvalid !== 1'b1 && reads_outstanding == 0 && !beat_waiting) begin
+      quiet_edges = clear_running ? 0 : quiet_edges + 1;
+      clear_edges = clear_running ? clear_edges + 1 : 0;
+    end else begin
+      quiet_edges = 0;
+      clear_edges = 0;
     end
   end
 
