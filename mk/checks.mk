@@ -27,7 +27,7 @@ SLICE_SYNTH_NETLIST ?= $(BUILD)/syn/fpi_slice/synth.v
 TOP_SYNTH_NETLIST ?= $(BUILD)/syn/fpi_top/synth.v
 SRAM_MODELS := $(wildcard sim/fakeram*.v)
 
-OWN_CHECKS := check-scan check-reset check-flat-timing check-utilization check-channels check-slvt check-clock
+OWN_CHECKS := check-scan check-reset check-gating check-flat-timing check-utilization check-channels check-slvt check-clock
 BAD_CASES := $(OWN_CHECKS:%=%-bad)
 
 .PHONY: own-checks $(OWN_CHECKS) $(BAD_CASES) flat-timing-runs
@@ -80,6 +80,25 @@ check-reset: $(CHECK_SYNTH_TARGETS)
 check-reset-bad: $(CHECK_SYNTH_TARGETS)
 	$(call expect_failure,$(CHECKS_DIR)/reset_bad.log,$(PYTHON) scripts/check_reset.py $(RESET_ARGUMENTS) \
 	  --work $(CHECKS_DIR)/reset_bad --remove-case tests/cases/reset_removed.json,FAIL reset simulation fpi_top: unknown)
+
+# CLOCK GATES AND MACRO ENABLES
+# The testbench's runs with monitors in every clock gate and macro, on the RTL, the synthesized
+# netlists and the checked layout netlists.
+GATING_ARGUMENTS = --platform $(CHECK_PLATFORM) $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)"
+
+check-gating: $(CHECK_SYNTH_TARGETS) $(CHECK_LAYOUT_TARGETS)
+	@status=0; \
+	$(PYTHON) scripts/check_gating.py $(GATING_ARGUMENTS) --work $(CHECKS_DIR)/gating/rtl || status=1; \
+	$(PYTHON) scripts/check_gating.py $(GATING_ARGUMENTS) --netlist $(TOP_SYNTH_NETLIST) --netlist $(SLICE_SYNTH_NETLIST) \
+	  --work $(CHECKS_DIR)/gating/synth || status=1; \
+	$(PYTHON) scripts/check_gating.py $(GATING_ARGUMENTS) --netlist $(TOP_CHECKED_NETLIST) --netlist $(SLICE_CHECKED_NETLIST) \
+	  --work $(CHECKS_DIR)/gating/$(TOP_STAGE) || status=1; \
+	exit $$status
+
+# Data bank 0's clock gate with its test pin inverted, so the bank's clock never stops.
+check-gating-bad:
+	$(call expect_failure,$(CHECKS_DIR)/gating_bad.log,$(PYTHON) scripts/check_gating.py $(GATING_ARGUMENTS) \
+	  --run +test=workload --break-case tests/cases/gating_bank_test_pin.json --work $(CHECKS_DIR)/gating/bad,gating faults)
 
 # FLAT TIMING
 # One session a corner and mode. A session that stops leaves no result, so
