@@ -1345,6 +1345,62 @@ module fpi_tb;
     end
   endtask
 
+  // OW-4: one slice runs low on in-flight entries with the memory holding every read beat, and
+  // lookups for the other three slices are then offered. fp_ready does not depend on the
+  // fingerprint offered, so it stays 0 and none of them is taken until the low slice's
+  // verdicts have come.
+  task automatic case_other_slices_wait(int low_slice);
+    bit [255:0] misses[$];
+    bit [15:0] others[$];
+    int taken;
+    int still = 0;
+    int waited = 0;
+    int ready_edges = 0;
+    longint start;
+
+    for (int i = 0; i < fpi_pkg::INFLIGHT_ENTRIES + 2; i++) begin
+      misses.push_back(stored_hash(new_container(), low_slice + 4 * i));
+      void'(offer(misses[i]));
+    end
+    wait_quiet();
+
+    // the low slice fills up
+    beat_gap_percent = 100;
+    foreach (misses[i])
+      void'(offer(misses[i]));
+    while (still < 64 && waited < 2000) begin
+      taken = lookups_counted;
+      @(posedge clk);
+      waited++;
+      still = (lookups_counted == taken) ? still + 1 : 0;
+    end
+    stimulus.delete();
+
+    // lookups for every other slice
+    taken = lookups_counted;
+    start = clk_cycle;
+    for (int i = 0; i < 12; i++)
+      others.push_back(offer(fresh_hash((low_slice + 1 + i % 3) % 4)));
+    repeat (200) begin
+      @(posedge clk);
+      if (fp_ready === 1'b1)
+        ready_edges++;
+    end
+    if (lookups_counted != taken || ready_edges != 0)
+      fail($sformatf("OW-4 (slice %0d low): %0d lookups for other slices taken and fp_ready high at %0d edges while the slice had no entry to spare, expected none",
+                     low_slice, lookups_counted - taken, ready_edges));
+    else
+      note($sformatf("OW-4 (slice %0d low): fp_ready stayed 0 for 200 cycles with lookups for the other slices offered",
+                     low_slice));
+
+    // released memory
+    memory_defaults();
+    wait_quiet();
+    foreach (others[i])
+      if (!record_of.exists(int'(others[i])) || record_of[int'(others[i])].accept <= start)
+        fail($sformatf("OW-4 (slice %0d low): lookup %0d for another slice got no verdict", low_slice, i));
+  endtask
+
   task automatic test_pipeline();
     start_up();
     configure(18, 64'h0000_0003_0000_0000, 64'h0000_0400_0000_0000);
@@ -1370,6 +1426,8 @@ module fpi_tb;
     case_rob_full(2, 1);
     case_entry_margin(0, 0);
     case_entry_margin(3, 1);
+    case_other_slices_wait(0);
+    case_other_slices_wait(2);
     check_counters("after the pipeline cases");
   endtask
 
@@ -1453,6 +1511,8 @@ module fpi_tb;
     for (int spacing = 1; spacing <= 5; spacing++)
       for (int lead = 0; lead < 2; lead++)
         case_pairs_after_reset(spacing, lead);
+    for (int lead = -3; lead <= 6; lead++)
+      case_pair_behind_held(lead);
   endtask
 
   // rst_n during a Bloom clear sweep, while lookups and releases wait in slice 0's queues,
@@ -1462,8 +1522,7 @@ module fpi_tb;
     for (int i = 0; i < 400; i++)
       void'(offer(fresh_hash(0)));
     wait_accepted(lookups_counted + 60);
-    clear_requested(departed_serial);
-    ring_write(REG_CONTROL, 32'd1);
+    bloom_clear_start();
     cycles(delay);
     clk_reset_pulse(rst_minimum_ns, 0);
     wait_ready();
@@ -1484,8 +1543,7 @@ module fpi_tb;
     for (int i = 0; i < 400; i++)
       void'(offer(fresh_hash(0)));
     wait_accepted(lookups_counted + 60);
-    clear_requested(departed_serial);
-    ring_write(REG_CONTROL, 32'd1);
+    bloom_clear_start();
     cycles(40);
     clk_reset_pulse(rst_minimum_ns, 0);
     wait_ready();
@@ -1494,6 +1552,52 @@ module fpi_tb;
       void'(offer(fresh_hash(0), (i == 0) ? 0 : (i == 1) ? lead : spacing));
     wait_quiet();
     check_counters($sformatf("after lookups %0d cycles apart following rst_n in a Bloom clear", spacing + 1));
+  endtask
+
+  // A release and a lookup reach slice 0 together while four lookups wait at S0 in a Bloom
+  // clear. The order queue has no reset, so the places above the four can still hold releases
+  // queued before rst_n, and the lookup must still be taken as a lookup. The lead moves the
+  // fifth lookup's offer against the departure of the held verdict, whose release it meets.
+  task automatic case_pair_behind_held(int lead);
+    // releases queued behind two held lookups, then rst_n
+    res_ready_percent = 0;
+    for (int i = 0; i < 5; i++)
+      void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 5);
+    cycles(20);
+    bloom_clear_start();
+    for (int i = 0; i < 2; i++)
+      void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 2);
+    cycles(10);
+    res_ready_percent = 100;
+    cycles(20);
+    clk_reset_pulse(rst_minimum_ns, 0);
+    wait_ready();
+
+    // a lookup whose verdict is held, then four lookups held by a clear
+    res_ready_percent = 0;
+    void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 1);
+    cycles(20);
+    bloom_clear_start();
+    for (int i = 0; i < 4; i++)
+      void'(offer(fresh_hash(0)));
+    wait_accepted(lookups_counted + 4);
+    cycles(10);
+
+    // the held verdict leaves and its release meets the next lookup
+    if (lead >= 0) begin
+      res_ready_percent = 100;
+      void'(offer(fresh_hash(0), lead));
+    end else begin
+      void'(offer(fresh_hash(0)));
+      cycles(-lead);
+      res_ready_percent = 100;
+    end
+    bloom_clear_finish();
+    wait_quiet();
+    check_counters($sformatf("after a release and a lookup together behind four held lookups (lead %0d)", lead));
   endtask
 
   // Ways written before rst_n are gone after its sweep. Four signatures fill every way of
@@ -1812,11 +1916,20 @@ module fpi_tb;
 
   // BLOOM CLEAR
   task automatic bloom_clear();
+    bloom_clear_start();
+    bloom_clear_finish();
+  endtask
+
+  task automatic bloom_clear_start();
+    clear_requested(departed_serial);
+    clear_running = 1;
+    ring_write(REG_CONTROL, 32'd1);
+  endtask
+
+  task automatic bloom_clear_finish();
     bit [31:0] control;
     bit [31:0] status;
     int polls = 0;
-    clear_requested(departed_serial);
-    ring_write(REG_CONTROL, 32'd1);
     ring_read(REG_CONTROL, control);
     ring_read(REG_STATUS, status);
     if (control[0] != 1'b1)
@@ -1830,6 +1943,7 @@ module fpi_tb;
     if (control[0])
       fail("the Bloom clear never finished");
     clear_finished(accepted_serial);
+    clear_running = 0;
   endtask
 
   task automatic test_bloom_clear();
