@@ -8,6 +8,10 @@ seen at the ports and in the ring registers. It is the reference for the
 testbench and for the Python reference model in ``model/``. All times are in
 cycles of ``clk`` unless stated.
 
+The block is delivered in two revisions: the base revision and revision B,
+which adds touch on hit to the slices' bucket tables. This document holds for
+both, except where the section on revision B says otherwise.
+
 Clocks and resets
 -----------------
 
@@ -307,7 +311,9 @@ Requests that meet on one resource
        order of a clear against lookups in flight in the top is free.
    * - Same bucket
      - An insert and a probe meet in the slice in arrival order. Whether a
-       probe sees an insert that was sent in the same cycle is free.
+       probe sees an insert that was sent in the same cycle is free. The
+       cycles at the macro pins are in the bucket table section, and the
+       touch of revision B in its own section.
    * - Same cache slot
      - A slot is chosen as the victim of a new container only when no fill is
        running into it and no lookup that was given a locator in it is still
@@ -321,6 +327,217 @@ Requests that meet on one resource
    * - Same AXI ID
      - Each of the 16 miss handler entries uses its own ID, so at most one
        read per ID is outstanding.
+
+Bucket table
+------------
+
+Each slice keeps 256 buckets of four ways, one row in each of four
+single-port macros (``u_buckets.g_way[0]`` to ``g_way[3]`` in the slice). The
+four macros share one address, so a slice reads or writes one bucket a cycle.
+This section gives what the macro pins show. At the ports the bucket table is
+seen only through verdict rule 3 and the DRAM reads: a lookup whose signature
+is in a way goes to verify, and reads no DRAM if the compare is equal.
+
+.. list-table:: Way word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63]``
+     - valid
+   * - ``[62:15]``
+     - signature
+   * - ``[14:11]``
+     - cache slot
+   * - ``[10:4]``
+     - entry in the container
+   * - ``[3:0]``
+     - age
+
+.. list-table:: Operations on a bucket
+   :header-rows: 1
+
+   * - Operation
+     - Reads the bucket
+     - Write, three cycles after the read
+   * - lookup (copies and re-entered lookups too)
+     - yes
+     - none in the base revision
+   * - insert (``ins_``)
+     - yes
+     - all four ways: the chosen way gets valid, the insert's signature and
+       locator, and age 0; every other valid way gets its age plus one,
+       staying at 15; invalid ways are written unchanged
+   * - way clear, after a verify that found other data
+     - yes
+     - the named way is written zero, only if it still holds the lookup's
+       signature and locator, else nothing is written
+   * - replay, release
+     - no
+     - none
+
+The insert's chosen way is the lowest-numbered valid way with the insert's
+signature, else the lowest-numbered invalid way, else the way with the
+highest age, the lowest number on a tie.
+
+Rules at the macro pins:
+
+* A read has ``ce`` high and ``we`` low on all four ways. A write has ``ce``
+  and ``we`` high on the ways written and ``ce`` low on the others.
+* Edges here are those of the slice's gated clock, which is the macros'
+  clock. It stops while the slice has no work, so the write of an insert or
+  way clear that ends the slice's work can wait there for the next edge. It
+  is still made before any later read.
+* An operation read at edge R writes at edge R + 3. No way is read at an edge
+  that writes. A lookup, insert or way clear that is due then is read at the
+  next edge without a write. Replays and releases read no way and never wait
+  for one.
+* Every operation is decided on the bucket as the operations read before it
+  in the slice leave it, whether or not their writes have reached the
+  macros. A write therefore carries every earlier change to its bucket.
+* In an otherwise idle block, a lookup accepted at edge a is read at edge
+  a + 3.
+* After each reset the slice writes zero to every row of the four ways, one
+  row a cycle, before ``fp_ready`` rises. No way is read meanwhile.
+
+Revision B: touch on hit
+------------------------
+
+Revision B replaces the ways' replacement policy with touch on hit: a hit
+makes its way the youngest in its bucket. It changes only the bucket table of
+the slices. Everything else in this document holds for both revisions, and so
+do the verdict rules, which leave open whether a fingerprint is found in the
+cache or through the DRAM index. The top level is the same in both, so
+``ID`` reads the same and the ring cannot tell the revisions apart.
+
+A lookup touches when it allocates an in-flight entry (it is not a copy), its
+Bloom test is positive, and a valid way of its bucket holds its signature.
+These are the lookups that the slice sends to verify as candidates under
+rule 3. The hit way is the lowest-numbered way with the signature. A lookup
+read at edge R writes, at edge R + 3, its hit way alone in its own row, with
+the word that it found and the age set to 0. The other fields are
+unchanged.
+
+A copy, a Bloom-negative lookup, a lookup whose signature is in no valid way
+and a replay never touch. A lookup sent back by a rejected in-flight match
+touches only on the pass that allocates.
+
+.. list-table:: Where a touch meets another access (hit read at edge R)
+   :header-rows: 1
+
+   * - Rule
+     - Other access
+     - Outcome
+   * - TB-1
+     - any lookup, insert or way clear, of any bucket, due at R + 3
+     - The touch writes at R + 3 and the other access is read at the next
+       edge without a write. The hit's own verdict is not delayed.
+   * - TB-2
+     - lookup of the same bucket read at R + 1 or R + 2
+     - It is decided on the touched word (age 0). If it touches the same
+       way too, its own touch writes the same word at its read + 3.
+   * - TB-3
+     - insert into the same bucket read at R + 1
+     - The touch is dropped: nothing is written at R + 3, and an access due
+       then is read at R + 3. The insert writes all four ways at R + 4 from
+       the touched bucket, so the hit way ends with age 1, or with the
+       insert's own word at age 0 where the insert chose it. The contents
+       after R + 4 are those of both writes.
+   * - TB-4
+     - insert into the same bucket read at R + 2 or later
+     - The touch writes at R + 3 and the insert at its read + 3, ageing the
+       hit way to 1 unless it chooses it.
+   * - TB-5
+     - insert into the same bucket read at R - 1 or R - 2 (written between
+       the hit's read and its touch)
+     - The lookup is decided on the bucket as the insert left it. If the
+       insert replaced the way with the lookup's signature, the lookup
+       misses and nothing is touched. Otherwise the touch writes the way
+       as the insert left it, locator included, with age 0, and the other
+       ways keep the ages that the insert gave them.
+   * - TB-6
+     - insert into another bucket read at R + 1
+     - The touch writes at R + 3 and the insert at R + 4.
+   * - TB-7
+     - replay
+     - It reads no way, is taken at R + 3 like any other edge, and never
+       touches.
+   * - TB-8
+     - the fill's insert of a waiter's own signature with its locator
+     - An insert like any other (TB-3 to TB-5). In every order the way with
+       the signature ends with the insert's locator and age 0. The hit
+       returns the insert's locator under TB-5 and the old one otherwise.
+   * - TB-9
+     - way clear after a verify that found other data
+     - Its read always follows the touch, because the verify outcome reaches
+       the slice more than three cycles after the hit's read. The touch
+       keeps signature and locator, so the clear writes the way zero and
+       ``STALE_WAYS`` counts it, as in the base revision. A clear of the hit
+       way read at R - 1 or R - 2 leaves the lookup a miss, with no touch.
+   * - TB-10
+     - Bloom clear
+     - The clear works on the Bloom banks only and neither delays nor drops
+       a touch. A lookup that is Bloom negative after it is unique and does
+       not touch, whatever the ways hold.
+   * - TB-11
+     - reset sweep
+     - No lookup is read during the sweep, so no touch is written in it.
+   * - TB-12
+     - reset in the middle
+     - A touch of a lookup read before ``rst_n`` falls may be written or
+       not. The order is free. The sweep then writes every row zero, so no
+       touch outlives a reset.
+
+What is free in revision B:
+
+* Which of a lookup and an insert that reach a slice close together is read
+  first, as in the base revision (same bucket, above). At the ports it is
+  therefore free whether a given touch is dropped (TB-3) or sees the insert
+  (TB-5). At the macro pins the read edges fix it.
+* The touch of a lookup discarded by a reset (TB-12).
+* Ages are never seen at the ports except through the insert's choice of
+  way.
+
+Seen at the ports. Inserts of signatures A, B, C and D into an empty bucket,
+in that order, leave ways 0 to 3 with ages 3, 2, 1 and 0. A hit on A (a
+lookup of A's fingerprint that returns duplicate from the cache) then sets
+way 0 to age 0. A fifth insert, of E, replaces way 1 (B, age 2) in revision B
+and way 0 (A, age 3) in the base revision. With A's container still
+resident, a later lookup of A's fingerprint reads no DRAM in revision B, and
+reads the DRAM index once (``INDEX_READS`` grows by one) in the base
+revision.
+
+Throughput of revision B
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+A hit takes its slice's way port twice, for the read and for the touch. A
+stream of hits into one slice alone is read in groups of three followed by
+three touches, so the way port allows one hit every two cycles a slice.
+
+* The specification's batch of 64 all-hit fingerprints, spread evenly over
+  the slices in round-robin order (slice i mod 4, as in the testbench's
+  workload run), reaches each slice every fourth cycle, one cycle after the
+  touch of the lookup before. No lookup waits, and the batch takes 76
+  cycles with the worst hit at 12, as in the base revision, within the
+  specification's 80 and 16.
+* A lookup that waits for a touch (TB-1) costs the verify stage, which takes
+  one slice result a cycle, a cycle that a stream at one lookup a cycle never
+  gives back, and the result credits then hold the slices back. The same 64
+  fingerprints offered in the repeating slice order 0, 1, 2, 0, 3, 1, 2, 3,
+  which is even over the slices but not round robin, take 131 cycles with a
+  worst hit of 48 in revision B, against 76 and 12 in the base revision.
+  Revision B misses the specification's 80-cycle batch and 16-cycle hit for
+  such orders. In pairs (0, 0, 1, 1, 2, 2, 3, 3) it keeps 76 and 12. In
+  blocks of 16 a slice the batch takes 159 cycles, and 152 in the base
+  revision, a miss of both.
+* In an otherwise idle block, a lookup accepted three edges after a hit into
+  the same slice has its verdict after 13 cycles instead of 12. One
+  accepted one, two or four edges after it is not delayed.
+
+These figures were measured on the RTL of revision B with the testbench's
+workload run and, for the other orders and the pair of lookups, a variant
+of that run kept outside the repository. The testbench of revision B is to
+measure them on its own.
 
 AXI4 read master
 ----------------
