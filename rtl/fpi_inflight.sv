@@ -45,8 +45,6 @@ module fpi_inflight
   output logic [BUCKET_BITS-1:0] clear_bucket,
   output logic [1:0] clear_way,
   input  logic take_clear,
-  input  logic [1:0] insert_count,
-  input  logic take_insert,
 
   // VERIFY OUTCOMES AND FILL DONE
   input  logic vf_valid,
@@ -104,7 +102,6 @@ module fpi_inflight
   // PENDING WORK
   logic [INFLIGHT_ENTRIES-1:0] replay_q;        // replay not yet taken at S0
   logic [INFLIGHT_ENTRIES-1:0] failed_q;
-  logic [1:0] barrier_q [INFLIGHT_ENTRIES];     // inserts to take before the replay
   logic [INFLIGHT_ENTRIES-1:0] clear_q;
   logic [1:0] clear_way_q [INFLIGHT_ENTRIES];
   logic [INFLIGHT_ENTRIES-1:0] miss_q;
@@ -170,19 +167,12 @@ module fpi_inflight
   assign reference_tag = tag_q[s4_entry];
 
   // PICKS FOR S0 AND THE MISS PORT
-  logic [INFLIGHT_ENTRIES-1:0] replay_eligible;
   logic [INFLIGHT_ENTRIES-1:0] clear_one;
   logic [INFLIGHT_ENTRIES-1:0] miss_one;
   logic miss_load;
 
-  always_comb begin
-    for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
-      replay_eligible[i] = replay_q[i] && barrier_q[i] == 2'd0;
-    end
-  end
-
-  assign replay_ready = replay_eligible != '0;
-  assign replay_entry = encode(first_one(replay_eligible));
+  assign replay_ready = replay_q != '0;
+  assign replay_entry = encode(first_one(replay_q));
   assign clear_one = first_one(clear_q);
   assign clear_ready = clear_q != '0;
   assign clear_entry = encode(clear_one);
@@ -282,24 +272,15 @@ module fpi_inflight
       failed_q <= '0;
       clear_q <= '0;
       miss_q <= '0;
-      for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
-        barrier_q[i] <= 2'd0;
-      end
     end else begin
       for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
         if (fill_one[i]) begin
           replay_q[i] <= 1'b1;
           failed_q[i] <= fd_failed_q;
-          barrier_q[i] <= insert_count - 2'(take_insert);
-        end else begin
-          if (take_replay && replay_entry == ENTRY_BITS'(i)) begin
-            replay_q[i] <= 1'b0;
-          end else if (restore_replay && s1_entry == ENTRY_BITS'(i)) begin
-            replay_q[i] <= 1'b1;
-          end
-          if (take_insert && barrier_q[i] != 2'd0) begin
-            barrier_q[i] <= barrier_q[i] - 2'd1;
-          end
+        end else if (take_replay && replay_entry == ENTRY_BITS'(i)) begin
+          replay_q[i] <= 1'b0;
+        end else if (restore_replay && s1_entry == ENTRY_BITS'(i)) begin
+          replay_q[i] <= 1'b1;
         end
 
         if (verify_one[i] && !vf_equal_q && vf_clear_q) begin

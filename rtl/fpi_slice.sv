@@ -125,7 +125,6 @@ module fpi_slice
   logic [BUCKET_BITS-1:0] insert_bucket;
   logic [SIG_BITS-1:0] insert_signature;
   logic [LOCATOR_BITS-1:0] insert_locator;
-  logic [1:0] insert_count;
   logic take_insert;
 
   fpi_slice_input u_input (
@@ -163,7 +162,6 @@ module fpi_slice
     .insert_bucket(insert_bucket),
     .insert_signature(insert_signature),
     .insert_locator(insert_locator),
-    .insert_count(insert_count),
     .take_insert(take_insert),
     .busy(input_busy)
   );
@@ -239,8 +237,6 @@ module fpi_slice
     .clear_bucket(clear_bucket),
     .clear_way(clear_way),
     .take_clear(take_clear),
-    .insert_count(insert_count),
-    .take_insert(take_insert),
     .vf_valid(vf_valid),
     .vf_entry(vf_entry),
     .vf_way(vf_way),

@@ -44,7 +44,6 @@ module fpi_slice_input
   output logic [BUCKET_BITS-1:0] insert_bucket,
   output logic [SIG_BITS-1:0] insert_signature,
   output logic [LOCATOR_BITS-1:0] insert_locator,
-  output logic [1:0] insert_count,
   input  logic take_insert,
 
   output logic busy
@@ -247,6 +246,7 @@ module fpi_slice_input
   logic insert_write;
   logic insert_read;
   logic insert_accept;
+  logic [1:0] insert_count;
   logic [1:0] insert_count_next;
 
   assign insert_accept = ins_valid && ins_ready;
