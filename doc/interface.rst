@@ -281,10 +281,11 @@ counted in a ring register:
      - ``LOST_SIGNATURE``
    * - An AXI error response on the index or container read.
      - ``LOST_AXI``
-   * - A fill-done reached L's slice without a locator. The miss handler
-       always sends one with a fill-done that is not failed, so this counter
-       is expected to stay at zero and is kept as a check.
-     - ``LOST_WAY``
+
+A lookup that goes to the DRAM index waits in its slice and replays with the
+locator that the miss handler returns with its fill-done. The replay reads no
+bucket way, so a way of its bucket that is replaced or cleared while it waits
+does not change its verdict, and no case of this kind is listed.
 
 Requests that meet on one resource
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -554,21 +555,16 @@ dropped.
      - 0
      - unique after an AXI error
    * - 0x19
-     - ``LOST_WAY``
-     - ro
-     - 0
-     - unique after a replay with no locator
-   * - 0x1A
      - ``FALSE_MATCHES``
      - ro
      - 0
      - in-flight matches rejected by the full compare
-   * - 0x1B
+   * - 0x1A
      - ``STALE_WAYS``
      - ro
      - 0
      - bucket ways cleared after an unequal compare
-   * - 0x1C
+   * - 0x1B
      - ``BLOOM_CLEARS``
      - ro
      - 0

@@ -289,7 +289,7 @@ Cases for the testbench:
 * MC-2: X and Y share slice, bucket and signature and live in containers A
   and B. Z, in another slice, also lives in B. Make A resident, then let X
   miss and Z miss in the same window, with the AXI model returning B while
-  X's fill-done is due. X is a duplicate in A, and ``LOST_WAY`` stays 0.
+  X's fill-done is due. X is a duplicate in A.
 * MC-3: U and X in one slice and one Bloom word with different bits and
   different keys, accepted 1 to 4 cycles apart on an idle block. Later U
   again, with U in the DRAM index, is a duplicate (or a copy).
@@ -305,8 +305,8 @@ leaves them open, and the RTL must follow them.
 
 * Fill-done carries the locator (MC-2). ``fd_`` gains ``fd_locator``
   (``LOCATOR_BITS``), and the slice replays with it. Inserts never write the
-  in-flight table. ``LOST_WAY`` can then only count a fill-done without a
-  locator, which the miss handler never sends, so it stays at zero.
+  in-flight table, and a replay reads no bucket way, so no waiter can lose
+  its way and the block has no lost-way event or counter.
 * A container is being fetched from the index result that chose to fetch it,
   through the wait for a victim, the read and the inserts, until its slot is
   valid (MC-1). Every miss naming it in that time joins.

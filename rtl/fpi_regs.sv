@@ -35,8 +35,7 @@ module fpi_regs
   input  logic ev_axi_error,
   input  logic ev_lost_signature,
   input  logic ev_lost_axi,
-  input  logic [2:0] ev_lost_way,        // number of slices reporting this cycle
-  input  logic [2:0] ev_false_match,
+  input  logic [2:0] ev_false_match,     // number of slices reporting this cycle
   input  logic [2:0] ev_stale_way,
   input  logic ev_bloom_clear_done
 );
@@ -50,7 +49,7 @@ module fpi_regs
   localparam logic [7:0] ADDR_CONTAINER_BASE_LO = 8'h06;
   localparam logic [7:0] ADDR_CONTAINER_BASE_HI = 8'h07;
   localparam logic [7:0] ADDR_COUNTERS = 8'h10;
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 12;
 
   logic req_seen;
   logic start;
@@ -129,10 +128,9 @@ module fpi_regs
     increment[6] = {2'd0, ev_axi_error};
     increment[7] = {2'd0, ev_lost_signature};
     increment[8] = {2'd0, ev_lost_axi};
-    increment[9] = ev_lost_way;
-    increment[10] = ev_false_match;
-    increment[11] = ev_stale_way;
-    increment[12] = {2'd0, ev_bloom_clear_done};
+    increment[9] = ev_false_match;
+    increment[10] = ev_stale_way;
+    increment[11] = {2'd0, ev_bloom_clear_done};
   end
 
   always_ff @(posedge clk) begin

@@ -66,8 +66,7 @@ module fpi_slice
   output logic st_ready,                   // sweep after reset done
   output logic st_bloom_busy,
   output logic st_false_match,             // one-cycle events
-  output logic st_stale_way,
-  output logic st_lost_way
+  output logic st_stale_way
 );
 
   logic rst_q;
@@ -101,9 +100,6 @@ module fpi_slice
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
-
-  // Every fill done that is not failed brings a locator, so no replay goes without one.
-  assign st_lost_way = 1'b0;
 
   // INPUT QUEUES
   logic stream_valid;

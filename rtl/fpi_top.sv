@@ -128,7 +128,6 @@ module fpi_top
   logic [SLICES-1:0] st_bloom_busy;
   logic [SLICES-1:0] st_false_match;
   logic [SLICES-1:0] st_stale_way;
-  logic [SLICES-1:0] st_lost_way;
 
   // VERIFY, REORDER BUFFER AND EGRESS
   logic [2:0] completion_free;
@@ -177,7 +176,6 @@ module fpi_top
   logic [SLICES-1:0] slice_bloom_busy;
   logic [SLICES-1:0] false_match;
   logic [SLICES-1:0] stale_way;
-  logic [SLICES-1:0] lost_way;
   logic bloom_clear_wait;
   logic [SLICES-1:0] bloom_clear_seen;
   logic bloom_clear_done;
@@ -345,8 +343,7 @@ module fpi_top
     .st_ready(st_ready[0]),
     .st_bloom_busy(st_bloom_busy[0]),
     .st_false_match(st_false_match[0]),
-    .st_stale_way(st_stale_way[0]),
-    .st_lost_way(st_lost_way[0])
+    .st_stale_way(st_stale_way[0])
   );
 
   fpi_slice u_slice1 (
@@ -398,8 +395,7 @@ module fpi_top
     .st_ready(st_ready[1]),
     .st_bloom_busy(st_bloom_busy[1]),
     .st_false_match(st_false_match[1]),
-    .st_stale_way(st_stale_way[1]),
-    .st_lost_way(st_lost_way[1])
+    .st_stale_way(st_stale_way[1])
   );
 
   fpi_slice u_slice2 (
@@ -451,8 +447,7 @@ module fpi_top
     .st_ready(st_ready[2]),
     .st_bloom_busy(st_bloom_busy[2]),
     .st_false_match(st_false_match[2]),
-    .st_stale_way(st_stale_way[2]),
-    .st_lost_way(st_lost_way[2])
+    .st_stale_way(st_stale_way[2])
   );
 
   fpi_slice u_slice3 (
@@ -504,8 +499,7 @@ module fpi_top
     .st_ready(st_ready[3]),
     .st_bloom_busy(st_bloom_busy[3]),
     .st_false_match(st_false_match[3]),
-    .st_stale_way(st_stale_way[3]),
-    .st_lost_way(st_lost_way[3])
+    .st_stale_way(st_stale_way[3])
   );
   // VERIFY
   fpi_verify u_verify (
@@ -700,7 +694,6 @@ module fpi_top
     .ev_axi_error(ev_axi_error),
     .ev_lost_signature(ev_lost_signature),
     .ev_lost_axi(ev_lost_axi),
-    .ev_lost_way(popcount(lost_way)),
     .ev_false_match(popcount(false_match)),
     .ev_stale_way(popcount(stale_way)),
     .ev_bloom_clear_done(bloom_clear_done)
@@ -721,14 +714,12 @@ module fpi_top
       slice_bloom_busy <= '0;
       false_match <= '0;
       stale_way <= '0;
-      lost_way <= '0;
     end else begin
       bloom_clear <= {SLICES{cfg_bloom_clear}};
       slice_ready <= st_ready;
       slice_bloom_busy <= st_bloom_busy;
       false_match <= st_false_match;
       stale_way <= st_stale_way;
-      lost_way <= st_lost_way;
     end
   end
 

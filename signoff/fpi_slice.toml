@@ -49,12 +49,6 @@ model = ["sim/fakeram7_64x256.v"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["st_lost_way"]
-reason = "a waiter always records its locator before its fill-done, so the slice ties the lost-way event low and the top still counts it"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

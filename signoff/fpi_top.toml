@@ -69,11 +69,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset pins past their synchronizers, and the tester drives them with its clocks"
 
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.st_lost_way"]
-reason = "each slice ties st_lost_way low, so its view has no clock arc for it"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

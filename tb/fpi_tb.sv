@@ -350,7 +350,6 @@ module fpi_tb;
                     error_beats_seen + orphan_beats_seen, at);
     expect_register(REG_LOST_SIGNATURE, "LOST_SIGNATURE", lost_signature_least, lost_signature_most, at);
     expect_register(REG_LOST_AXI, "LOST_AXI", lost_axi_least, lost_axi_most, at);
-    expect_register(REG_LOST_WAY, "LOST_WAY", 0, 0, at);
     expect_register(REG_FALSE_MATCHES, "FALSE_MATCHES", false_match_least, false_match_most, at);
     expect_register(REG_STALE_WAYS, "STALE_WAYS", 0, stale_way_most, at);
     expect_register(REG_BLOOM_CLEARS, "BLOOM_CLEARS", bloom_clears_requested, bloom_clears_requested, at);
@@ -1692,7 +1691,7 @@ module fpi_tb;
     bit [31:0] value;
     bit returned;
     bit [47:0] reply;
-    bit [7:0] unknown_addresses[$] = '{8'h08, 8'h0B, 8'h0F, 8'h1D, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    bit [7:0] unknown_addresses[$] = '{8'h08, 8'h0B, 8'h0F, 8'h1C, 8'h1D, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hC3, 8'hFF};
     start_up();
 
     // reset values

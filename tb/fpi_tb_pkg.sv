@@ -20,10 +20,9 @@ package fpi_tb_pkg;
   localparam bit [7:0] REG_AXI_ERRORS = 8'h16;
   localparam bit [7:0] REG_LOST_SIGNATURE = 8'h17;
   localparam bit [7:0] REG_LOST_AXI = 8'h18;
-  localparam bit [7:0] REG_LOST_WAY = 8'h19;
-  localparam bit [7:0] REG_FALSE_MATCHES = 8'h1A;
-  localparam bit [7:0] REG_STALE_WAYS = 8'h1B;
-  localparam bit [7:0] REG_BLOOM_CLEARS = 8'h1C;
+  localparam bit [7:0] REG_FALSE_MATCHES = 8'h19;
+  localparam bit [7:0] REG_STALE_WAYS = 8'h1A;
+  localparam bit [7:0] REG_BLOOM_CLEARS = 8'h1B;
   localparam bit [31:0] ID_VALUE = 32'h4650_4901;
 
   // VERDICT KINDS
