@@ -235,6 +235,25 @@ tests by their pytest name, and Murphi models by file.
      - low
      - The specification now says any slice. The RTL is unchanged.
      - no case yet offers another slice's lookup while one slice is low
+   * - LR-4
+     - The in-flight barrier (``barrier_q``) holds a replay until the inserts
+       that were in the slice's insert buffer at its fill-done are taken, and
+       every slice ties ``st_lost_way`` low while the top counts it in
+       ``LOST_WAY``. A replay takes its locator from fill-done and reads no
+       bucket way, and no lookup passes an insert at S0, so the barrier only
+       delays replays and no waiter can lose its way. Both are logic that
+       serves no function.
+     - medium
+     - The barrier, its ports and the lost-way port, flops and counter are
+       removed. The counters after ``LOST_AXI`` move down one address. From
+       the synthesis of 48b11cd to that of e9e5b0e the slice goes from
+       19,809 to 19,777 cells (5,560 to 5,542 registers) and the top from
+       50,190 to 50,137 (13,260 to 13,224).
+     - A copy of 48b11cd with each replay eligible as soon as it is pending
+       passed all 11 bench runs of the top. Of its 2,043 replays, 45 went
+       ahead of inserts in the buffer, none ahead of its own targeted insert.
+       The whole bench passes at both levels on e9e5b0e (batch 76 cycles, hit
+       latency 12).
 
 Surviving mutants
 -----------------
@@ -254,7 +273,8 @@ them rest on these facts of the RTL:
   inserts that were ahead of its fill-done in the slice's insert buffer. It
   dates from the time when inserts recorded the waiter's locator. A replay
   now takes its locator from fill-done and reads no bucket way, and no
-  lookup passes an insert at S0, so the barrier only delays the replay.
+  lookup passes an insert at S0, so the barrier only delays the replay. It
+  has since been removed (LR-4).
 * The ``busy`` terms of the slice only keep the slice clock gate enabled.
   Every register behind the gate sees each edge it needs with the gate
   closed, so a gate that stays open gives the same port behaviour.
