@@ -8,7 +8,7 @@ export SIGNOFF_MODE ?= func
 all: slice-place top-place
 
 help:
-	@echo "targets: synth-slice, synth-top, slice-place, top-place, check-floorplan, own-checks, model, bench, signoff"
+	@echo "targets: synth-slice, synth-top, slice-place, top-place, check-floorplan, own-checks, unit-sizes, model, bench, signoff"
 
 -include tools/synth.mk
 -include tools/layout.mk

@@ -145,3 +145,25 @@ check-slvt: $(CHECK_LAYOUT_TARGETS)
 check-slvt-bad:
 	$(call expect_failure,$(CHECKS_DIR)/slvt_bad.log,$(PYTHON) scripts/check_vt_share.py \
 	  --level case tests/cases/slvt_heavy.def test,FAIL SLVT share case 30)
+
+# UNIT SIZES
+# Each level's cells by unit, from its synthesized netlist, with the level's
+# planned standard cells shared out by registers.
+SLICE_PLANNED_CELLS ?= 20000
+TOP_PLANNED_CELLS ?= 50100
+UNIT_SIZE_CASE = $(PYTHON) scripts/unit_sizes.py --top fpi_case --platform $(CHECK_PLATFORM) --output /dev/null
+
+.PHONY: unit-sizes unit-sizes-bad
+unit-sizes: $(CHECK_SYNTH_TARGETS)
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/unit_sizes.py --netlist $(SLICE_SYNTH_NETLIST) --top fpi_slice --platform $(CHECK_PLATFORM) \
+	  --planned $(SLICE_PLANNED_CELLS) --title "Slice cells by unit" --output $(CHECKS_DIR)/unit_sizes_slice.rst
+	$(PYTHON) scripts/unit_sizes.py --netlist $(TOP_SYNTH_NETLIST) --netlist $(SLICE_SYNTH_NETLIST) --top fpi_top \
+	  --platform $(CHECK_PLATFORM) --planned $(TOP_PLANNED_CELLS) --title "Top cells by unit" \
+	  --output $(CHECKS_DIR)/unit_sizes_top.rst
+
+# One case is cut inside an instance, the other holds one register twice
+# under one name, which the reader keeps once.
+unit-sizes-bad:
+	$(call expect_failure,$(CHECKS_DIR)/unit_sizes_cut.log,$(UNIT_SIZE_CASE) --netlist tests/cases/unit_sizes_cut.v,cannot read the netlist)
+	$(call expect_failure,$(CHECKS_DIR)/unit_sizes_twice.log,$(UNIT_SIZE_CASE) --netlist tests/cases/unit_sizes_twice.v,the units add up to 3 cells)
