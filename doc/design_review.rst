@@ -254,6 +254,19 @@ tests by their pytest name, and Murphi models by file.
        ahead of inserts in the buffer, none ahead of its own targeted insert.
        The whole bench passes at both levels on e9e5b0e (batch 76 cycles, hit
        latency 12).
+   * - LR-7
+     - The plan still put the top at 18,000 cells of its own, while the
+       synthesis of 48b11cd gives 50,176 standard cells, so no size figure
+       of the plan holds for the top, and nothing showed which units take
+       the cells.
+     - low
+     - The plan puts the top at about 50,100 standard cells and derives it
+       unit by unit, with a table for each level, each unit's share of the
+       plan by registers and a reason for every unit over its share.
+     - ``make unit-sizes`` on the synthesized netlists of e9e5b0e (slice
+       19,770 and top 50,123 standard cells, each adding up), and
+       ``make unit-sizes-bad``, which fails on a cut netlist and on one with
+       a register named twice
 
 Surviving mutants
 -----------------
