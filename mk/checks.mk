@@ -189,3 +189,19 @@ unit-sizes: $(CHECK_SYNTH_TARGETS)
 unit-sizes-bad:
 	$(call expect_failure,$(CHECKS_DIR)/unit_sizes_cut.log,$(UNIT_SIZE_CASE) --netlist tests/cases/unit_sizes_cut.v,cannot read the netlist)
 	$(call expect_failure,$(CHECKS_DIR)/unit_sizes_twice.log,$(UNIT_SIZE_CASE) --netlist tests/cases/unit_sizes_twice.v,the units add up to 3 cells)
+
+# REVISION B
+# The same checks on revision B's layouts: the ECO slice, and the top's frozen
+# database taken with it, with the ECO's synthesized slice for the reset
+# simulation. The gating rules are left to revision B's own bench, which
+# sign-off runs on its RTL and netlists, since the base bench's monitors do
+# not know the touch's write.
+REVB_LAYOUT_DIR := $(BUILD)/pnr_revb
+.PHONY: own-checks-revb
+own-checks-revb:
+	@mkdir -p $(REVB_LAYOUT_DIR)
+	@ln -sfn ../pnr/slice_eco $(REVB_LAYOUT_DIR)/slice
+	@ln -sfn ../pnr/top_eco $(REVB_LAYOUT_DIR)/top
+	@$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
+	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
+	  OWN_CHECKS="$(filter-out check-gating,$(OWN_CHECKS))"
