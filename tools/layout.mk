@@ -147,15 +147,23 @@ top-route: $(PNR_DIR)/top/10_route.odb
 top-gds: $(PNR_DIR)/top/final.gds
 
 # SIGN-OFF
-# Both levels are built to GDS first, then judged one at a time, the slice
-# first, because the top's run reads the slice's. The project's own checks
-# follow. A failing level or check does not stop the others. Whole runs keep
+# Both levels of the base revision are built to GDS first, then judged one at
+# a time, the slice first, because the top's run reads the slice's. The
+# project's own checks follow. Revision B is then rebuilt from the base
+# slice's routed database by the ECO, proved equal to its RTL, and judged the
+# same way. A failing level or check does not stop the others. Whole runs keep
 # folders of their own, which partial runs without --out do not empty.
 signoff: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/top/final.gds
 	@status=0; \
 	signoff run signoff/fpi_slice.toml --out build/signoff/fpi_slice_whole || status=1; \
 	signoff run signoff/fpi_top.toml --out build/signoff/fpi_top_whole || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	if $(MAKE) --no-print-directory slice-eco top-eco; then \
+	  $(MAKE) --no-print-directory prove-slice-eco || status=1; \
+	  signoff run signoff/fpi_slice_eco.toml --out build/signoff/fpi_slice_eco_whole || status=1; \
+	  signoff run signoff/fpi_top_eco.toml --out build/signoff/fpi_top_eco_whole || status=1; \
+	  $(MAKE) --no-print-directory own-checks-revb || status=1; \
+	else echo "FAIL revision B: the ECO did not build"; status=1; fi; \
 	exit $$status
 
 # HAND-OFF VIEWS
