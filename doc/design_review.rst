@@ -234,18 +234,81 @@ tests by their pytest name, and Murphi models by file.
        low, since a registered ready cannot depend on the fingerprint.
      - low
      - The specification now says any slice. The RTL is unchanged.
-     - no case yet offers another slice's lookup while one slice is low
+     - see LR-5
+   * - LR-2
+     - Slice mutant 24, the unrolled adder of order queue place 5, survived.
+       With four unread items place 5 is no longer cleared. The order queue
+       has no reset, so a release bit queued before ``rst_n`` stays there,
+       and a lookup that reaches the slice together with a release behind
+       four held lookups is taken as a release. That lookup never gets its
+       verdict.
+     - medium
+     - No RTL change. A case resets the block while releases wait in slice
+       0 behind two lookups held by a Bloom clear. After the sweep the slice
+       gets a lookup whose verdict is held, four lookups held by a second
+       clear, then the held verdict's release and a fifth lookup in one
+       cycle, with the fifth offer moved from 3 cycles early to 6 late.
+     - bench ``test=clk_reset`` (``case_pair_behind_held``). On a copy of the
+       RTL with the mutation applied by hand it stops with no verdict for
+       20,000 cycles, from a start of zeros and of ones. The sign-off mutants
+       check catches mutant 24 in this run (slice, commit 931ae01 and again
+       at 55acc2d).
+   * - LR-3
+     - Top 23, slice 29, top 91 and top 97 change only a clock gate or a
+       macro enable, and survived. The interface specification had no rule
+       for gates or enables, and the bench sees only the ports.
+     - medium
+     - The interface specification's section "Clock gates and macro enables"
+       lists every gate and the accesses of each macro, and gives three
+       rules counted from a quiet block as seen at the ports. Monitors bound
+       into the clock gate cells and macros check them in the own check
+       ``check-gating``. Sign-off's bench may not reach inside the design,
+       so the sign-off mutants check runs without the monitors and still
+       lists the four.
+     - ``make check-gating`` (commit 73600d4): all eleven runs pass on the
+       RTL and on the synthesized and routed netlists of both levels, with
+       the latest activity 5 edges into a quiet period. Copies with each mutation
+       applied by hand fail (see the table below). ``check-gating-bad``
+       inverts data bank 0's test pin.
+   * - LR-5
+     - OW-4 had no case. A ready that looked only at the slice of the
+       offered fingerprint would pass every run.
+     - low
+     - A case fills one slice's entries with the read data held, then offers
+       lookups for the other three slices.
+     - bench ``test=pipeline`` (``case_other_slices_wait``, slices 0 and 2
+       low): ``fp_ready`` stays 0 for 200 cycles and none is taken. On a
+       copy whose ready looks only at the offered fingerprint's slice, 12
+       lookups are taken.
 
 Surviving mutants
 -----------------
 
-The sign-off mutants check passes its bars at both levels, but a whole run
-left the mutants below alive. We read the RTL around each one and judged it
-against what the interface specification defines at the ports. Where a
-mutant changes only timing or power inside the block, no port-level test can
-see it and the reason is given. Where it changes a verdict, a case now
-catches it. We showed each such case failing on a copy of the RTL with the
-mutation applied by hand, and passing on the real RTL.
+The sign-off mutants check passes its bars at both levels. The last runs,
+``signoff run signoff/fpi_top.toml --only lock,design,bench,mutants,coverage``
+and the same for the slice, on commit 55acc2d, gave these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - slice
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+     - 26, 29, 93, 104, 109
+   * - top
+     - 28 of 30 (93.3%)
+     - 16 of 20 (80%)
+     - 17, 23, 91, 92, 97, 100
+
+We read the RTL around each survivor and judged it against the interface
+specification. Where the specification fixes what the mutant changes, a case
+or a check now catches it, and we showed that check failing on a copy of the
+RTL with the mutation applied by hand and passing on the real RTL. Where the
+specification leaves it free, the table says so.
 
 Mutants are named by level and number as the check printed them. Several of
 them rest on these facts of the RTL:
@@ -255,12 +318,12 @@ them rest on these facts of the RTL:
   dates from the time when inserts recorded the waiter's locator. A replay
   now takes its locator from fill-done and reads no bucket way, and no
   lookup passes an insert at S0, so the barrier only delays the replay.
-* The ``busy`` terms of the slice only keep the slice clock gate enabled.
-  Every register behind the gate sees each edge it needs with the gate
-  closed, so a gate that stays open gives the same port behaviour.
 * The order of a head release and the lookup right behind it is free by
   rule 1, and S0 has a spare cycle for each release because a slice gets
   about a quarter of the lookups.
+* The gating check runs the bench's runs with monitors inside the design,
+  which sign-off's bench may not have. Mutants that it catches stay
+  survivors in the sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -268,82 +331,82 @@ them rest on these facts of the RTL:
 
    * - Mutant
      - What it changes
-     - Port-level view
+     - Specification and check
    * - top 17, ``fpi_axi_read.sv:98``
      - The reset of ``ev_index_read`` and ``ev_container_read`` is lost.
-     - Not observable. From the second reset edge their input is 0, because
-       ``arvalid_q`` is in reset, and the counters they feed are in reset on
-       the same edges. ``rst_n`` lasts at least 16 cycles.
+     - The specification fixes the counters at zero after ``rst_n``, which
+       ``test=clk_reset`` reads in mid-traffic. From the second reset edge
+       the events' input is 0, because ``arvalid_q`` is in reset, and the
+       counters they feed are in reset on the same edges, so the counters
+       still read zero. Nothing else shows the event registers.
    * - top 23, ``fpi_clock_gate.sv:9``
      - The clock gate of data bank 0 has its test pin inverted, so the
        bank's clock runs in every cycle.
-     - Not observable, power only. The macro still reads or writes only when
-       its ``ce`` is 1, and ``ce`` is unchanged.
+     - Rules 1 and 3 of "Clock gates and macro enables". Caught by
+       ``check-gating``: the hand-made copy fails ``test=workload`` with
+       4,701 gating faults.
    * - slice 24, ``fpi_slice_input.sv:200``
-     - Synthesis unrolls the order queue's place loop, and the mutant is the
-       adder of place 5 only. With four unread items, place 5 is no longer
-       cleared. The queue has no reset, so a release bit left from before
-       ``rst_n`` can stay there, and a lookup that arrives together with a
-       release is then read as a release.
-     - Observable, still a survivor. ``case_pairs_after_reset`` in
-       ``test=clk_reset`` resets during a Bloom clear with releases waiting
-       in slice 0 and then sends that slice lookups a few cycles apart. It
-       catches the same change made at every place (a hang, from a start of
-       zeros), but not at place 5 alone, which needs four lookups held at S0
-       when a release and a lookup arrive together. A case for that is still
-       to be written.
+     - With four unread items, order queue place 5 is not cleared, and a
+       lookup that arrives together with a release can be read as a
+       release.
+     - Caught by the sign-off mutants check in ``test=clk_reset``
+       (``case_pair_behind_held``, LR-2).
    * - slice 26, ``barrier_q`` write address bit 1
      - The barrier set at entry 7's fill-done is written into entry 5.
-     - Not observable. Entry 7 replays without waiting and entry 5 may wait
-       for inserts already in the buffer, which are always taken. Only replay
-       timing changes.
+     - Free. Entry 7 replays without waiting and entry 5 may wait for
+       inserts already in the buffer, which are always taken. Only replay
+       timing changes, and the specification fixes no replay time.
    * - slice 29, ``fpi_slice_pipe.sv:517``
      - The pipeline's ``busy`` is always 1, so the slice clock never stops.
-     - Not observable, power only.
+     - Rule 1. Caught by ``check-gating``: the copy fails ``test=workload``
+       with 7,368 gating faults (the change made in every slice).
    * - top 91, ``fpi_slice_input.sv:283``
      - The input ``busy`` of slice 3 is always 1, with the same effect.
-     - Not observable, power only.
+     - Rule 1. Caught by ``check-gating``: the copy fails ``test=workload``
+       with 1,842 gating faults.
    * - top 92, ``fpi_fill.sv:166``
      - The last beat of a fill ends without waiting for the fill's inserts
        to be taken by the slices, so the slot turns valid a few cycles
        early.
-     - Not observable. A lookup that probes the bucket in those cycles
-       misses, reads the DRAM index and joins the resident container, as a
-       lookup a few cycles earlier would have joined the filling one. The
-       verdict is the same, and the specification leaves free whether a
-       duplicate comes from the cache or from DRAM. The slot cannot be a
-       victim meanwhile, since its waiter's miss entry stays busy until the
-       replay is verified.
+     - Free. A lookup that probes the bucket in those cycles misses, reads
+       the DRAM index and joins the resident container, as a lookup a few
+       cycles earlier would have joined the filling one. The verdict is the
+       same, and the specification leaves free whether a duplicate comes
+       from the cache or from DRAM. The slot cannot be a victim meanwhile,
+       since its waiter's miss entry stays busy until the replay is
+       verified.
    * - slice 93, ``fpi_slice_input.sv:225``
      - ``unread_two`` misses the case of one unread item and one arrival, so
        S0 takes a head release alone and the lookup behind it a cycle later.
-     - Not observable, timing only.
+     - Free. The specification fixes no S0 cycle. On the hand-made copy the
+       workload's batch still takes 76 cycles and its slowest hit 12.
    * - top 97, ``fpi_bucket_write.sv:87``
-     - Way 1 of slice 0 is enabled in every cycle and reads while idle.
-     - Not observable, power only. Read data is used only two cycles after a
-       read at S0, so the data of an idle read is never used. Writes are
-       unchanged.
+     - Way 1 of slice 0 is enabled in every cycle and reads at every edge
+       of the slice clock.
+     - Rule 2: only the Bloom banks are accessed in a clear of a quiet
+       block. Caught by ``check-gating``: the copy fails
+       ``test=bloom_clear`` with 259 gating faults. Rule 1 cannot see it,
+       because the slice clock stops in a quiet block.
    * - top 100, ``fpi_inflight.sv:286``
      - The barrier counts of slice 3 are held at 0.
-     - Not observable. Every replay goes without waiting for the inserts
-       ahead of it, which changes only its timing.
+     - Free. Every replay goes without waiting for the inserts ahead of it,
+       which changes only its timing.
    * - slice 104, ``fpi_inflight.sv:258``
      - After an unequal compare that keeps its way, the entry stays in
        VERIFYING instead of WAITING.
-     - Not observable. WAITING is read only by the fill-done assertion,
-       which the mutant runs leave out. The entry's next event is its
-       replay, which sets SETTLED in both cases.
+     - Free, a state no port shows. WAITING is read only by the fill-done
+       assertion, which the mutant runs leave out. The entry's next event is
+       its replay, which sets SETTLED in both cases.
    * - top 107, ``fpi_slice_pipe.sv:243``
      - In slice 3 a replay taken right behind a lookup that matched at S1
        goes on and is also put back to pending. If the match is rejected by
        the full compare, the replay runs twice.
-     - Observable. The second completion arrives after the waiter's verdict
-       has left and stays marked done in the reorder buffer, so a turn later
-       the waiter's verdict leaves again in place of another lookup's.
-       Caught by ``case_replay_behind_match`` in ``test=review``, which
-       sweeps a key collider of a waiter in slice 3 across the cycle of its
-       fill-done and then sends a whole turn of the reorder buffer.
+     - Caught by the sign-off mutants check in ``test=review``
+       (``case_replay_behind_match``). The second completion stays marked
+       done in the reorder buffer, and a turn later the waiter's verdict
+       leaves again in place of another lookup's.
    * - slice 109, ``fpi_slice_input.sv:231``
      - ``second_lookup`` is always 0, so a lookup right behind a head release
        is never taken with it.
-     - Not observable, timing only.
+     - Free, as slice 93. On the hand-made copy the workload's figures are
+       unchanged.
