@@ -67,6 +67,31 @@ cycles after the frame returns). The tests in ``tests/test_model.py`` write
 each design review case (DR-01 to DR-08, DR-11, SR-1 to SR-5) and each
 counterexample below as an event sequence with its expected verdict sets.
 
+Bucket table model
+------------------
+
+The verdict sets are the same in both revisions, because the verdict rules
+leave open whether a fingerprint is found in the cache or through the DRAM
+index. The revision shows at the way macros and in which fingerprints the
+cache keeps, so ``model/fpi_model.py`` also has ``BucketTable``, the four
+ways of one slice edge by edge. ``BucketTable(revision)`` takes ``"base"``
+(the default) or ``"B"``. ``run`` takes way accesses (lookup, insert, way
+clear or replay) with the edge from which each is ready at S0, and resets.
+It gives each access its read edge, hit way, touch and drop, and keeps the
+reads and writes at the macro pins and the contents after every access.
+Accesses are taken as the slice takes them: a replay first, then inserts,
+clears and lookups, none that reads at an edge that writes, and each decided
+on the bucket as the accesses before it leave it. ``settled`` compares the
+contents with what the writes at the pins hold, which the tests use to show
+that a dropped touch loses nothing.
+
+The tests ``test_tb*`` write each rule TB-1 to TB-12 of the interface
+specification as a case, together with the base insert choice and ageing, the
+replacement seen at the ports and the read edges of round-robin and
+back-to-back hits. Each of three faults planted in a copy of the model (no
+drop, a touch in the base revision, no stall) made between three and six of
+them fail.
+
 Message model
 -------------
 

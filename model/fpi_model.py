@@ -473,6 +473,203 @@ def check(events, dram, stream):
     return faults
 
 
+# BUCKET TABLE
+
+BASE = "base"
+REVISION_B = "B"
+REVISIONS = (BASE, REVISION_B)
+WAYS = 4
+AGE_LIMIT = 15
+WRITE_DELAY = 3
+SWEEP_ROWS = 256
+ACCESS_ORDER = ("replay", "insert", "clear", "lookup")
+
+
+def way_word(signature, locator, age=0, valid=True):
+    return (int(valid) << 63) | (signature << 15) | (locator << 4) | age
+
+
+def word_valid(word):
+    return bool(word >> 63 & 1)
+
+
+def word_signature(word):
+    return bits(word, 62, 15)
+
+
+def word_locator(word):
+    return bits(word, 14, 4)
+
+
+def word_age(word):
+    return bits(word, 3, 0)
+
+
+def with_age(word, age):
+    return (word & ~0xF) | age
+
+
+@dataclass(frozen=True)
+class WayAccess:
+    """One operation on a slice's ways, ready at S0 from edge `due`."""
+    kind: str                     # "lookup", "insert", "clear" or "replay"
+    due: int
+    bucket: int = 0
+    signature: int = 0
+    locator: int = 0              # the insert's, or the one a clear must still find
+    way: int = 0                  # the way that a clear names
+    allocates: bool = True        # a lookup that is not a copy
+    positive: bool = True         # a lookup whose Bloom test is positive
+
+
+@dataclass
+class AccessResult:
+    access: WayAccess
+    taken: int | None = None      # S0 edge, the read edge for all but a replay
+    hit_way: int | None = None
+    touched: bool = False
+    dropped: bool = False
+    cleared: bool = False
+    write: dict = field(default_factory=dict)   # way -> word, written at taken + 3
+
+
+@dataclass(frozen=True)
+class PinWrite:
+    edge: int
+    row: int
+    words: tuple                  # (way, word) for each way written
+
+
+class BucketTable:
+    """The ways of one slice, cycle by cycle, as seen at the macro pins.
+
+    Accesses are taken at S0 in the slice's order: a replay first, then an
+    insert, a way clear and a lookup, each kind in its own order. An access
+    that reads the ways is not taken at an edge that writes. Every access is
+    decided on the bucket as the accesses read before it leave it, and writes
+    three edges after its read. Revision B adds the touch of a candidate hit
+    and its drop behind an insert into the same bucket.
+    """
+
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
+        self.rows = {}            # bucket -> words, after every access taken
+        self.macro = {}           # bucket -> words, as written at the pins
+        self.reads = []           # (edge, row)
+        self.writes = []          # PinWrite
+
+    def row(self, bucket):
+        return list(self.rows.get(bucket, [0] * WAYS))
+
+    def macro_row(self, bucket):
+        return list(self.macro.get(bucket, [0] * WAYS))
+
+    def settled(self):
+        buckets = set(self.rows) | set(self.macro)
+        return all(self.row(b) == self.macro_row(b) for b in buckets)
+
+    # DECISIONS AT S2
+
+    def chosen_way(self, words, signature):
+        for way, word in enumerate(words):
+            if word_valid(word) and word_signature(word) == signature:
+                return way
+        for way, word in enumerate(words):
+            if not word_valid(word):
+                return way
+        return max(range(WAYS), key=lambda way: (word_age(words[way]), -way))
+
+    def decide(self, result):
+        access = result.access
+        words = self.row(access.bucket)
+        if access.kind == "insert":
+            chosen = self.chosen_way(words, access.signature)
+            for way, word in enumerate(words):
+                if way == chosen:
+                    words[way] = way_word(access.signature, access.locator)
+                elif word_valid(word):
+                    words[way] = with_age(word, min(word_age(word) + 1, AGE_LIMIT))
+            result.write = dict(enumerate(words))
+        elif access.kind == "clear":
+            word = words[access.way]
+            if (word_valid(word) and word_signature(word) == access.signature
+                    and word_locator(word) == access.locator):
+                words[access.way] = 0
+                result.cleared = True
+                result.write = {access.way: 0}
+        elif access.kind == "lookup":
+            hits = [way for way, word in enumerate(words)
+                    if word_valid(word) and word_signature(word) == access.signature]
+            result.hit_way = hits[0] if hits else None
+            if (self.revision == REVISION_B and hits and access.allocates and access.positive):
+                words[hits[0]] = with_age(words[hits[0]], 0)
+                result.touched = True
+                result.write = {hits[0]: words[hits[0]]}
+        self.rows[access.bucket] = words
+
+    # PORT, EDGE BY EDGE
+
+    def run(self, accesses, resets=()):
+        """Take the accesses and return their results in the order given.
+
+        A reset at edge e starts the sweep there: accesses not yet taken are
+        dropped, writes still to come are lost, and no way is read for 256
+        edges. Whether a write due at the reset edge itself lands is free, and
+        the sweep clears its row either way.
+        """
+        results = [AccessResult(access) for access in accesses]
+        waiting = list(range(len(results)))
+        by_edge = {}
+        sweeps = sorted(resets)
+        edge = min([a.due for a in accesses] + sweeps, default=0)
+        limit = max([a.due for a in accesses] + sweeps, default=0) + SWEEP_ROWS + 8 * len(accesses) + 8
+        swept_until = None
+        while waiting or any(e + WRITE_DELAY >= edge for e in by_edge) or sweeps:
+            if sweeps and sweeps[0] == edge:
+                sweeps.pop(0)
+                self.rows = {}
+                self.macro = {}
+                waiting = [n for n in waiting if results[n].access.due > edge]
+                by_edge = {}
+                swept_until = edge + SWEEP_ROWS
+            writing = self.write_at(edge, by_edge)
+            sweeping = swept_until is not None and edge < swept_until
+            ready = [n for n in waiting if results[n].access.due <= edge]
+            ready.sort(key=lambda n: ACCESS_ORDER.index(results[n].access.kind))
+            if ready:
+                first = results[ready[0]]
+                if first.access.kind == "replay" or not (writing or sweeping):
+                    waiting.remove(ready[0])
+                    first.taken = edge
+                    by_edge[edge] = first
+                    if first.access.kind != "replay":
+                        self.reads.append((edge, first.access.bucket))
+                        self.decide(first)
+            edge += 1
+            if edge > limit:
+                raise RuntimeError("the way port made no progress")
+        return results
+
+    def write_at(self, edge, by_edge):
+        """Make the write due at this edge, if any, and say whether the port writes."""
+        source = by_edge.get(edge - WRITE_DELAY)
+        if source is None or not source.write:
+            return False
+        behind = by_edge.get(edge - WRITE_DELAY + 1)
+        if (source.touched and behind is not None and behind.access.kind == "insert"
+                and behind.access.bucket == source.access.bucket):
+            source.dropped = True
+            return False
+        row = self.macro_row(source.access.bucket)
+        for way, word in source.write.items():
+            row[way] = word
+        self.macro[source.access.bucket] = row
+        self.writes.append(PinWrite(edge, source.access.bucket, tuple(sorted(source.write.items()))))
+        return True
+
+
 # TRACE FILES
 
 def number(text):

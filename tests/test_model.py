@@ -7,9 +7,10 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from fpi_model import (  # noqa: E402
-    DISCARDED, AxiError, BloomClear, Dram, Lookup, Reset, Verdict, allowed_verdicts,
-    bloom_mask_of, bloom_word_of, bucket_of, check, copy_of, duplicate, index_bucket_of,
-    load_trace, main, make_fingerprint, signature_of, slice_of, unique,
+    BASE, DISCARDED, REVISION_B, REVISIONS, SWEEP_ROWS, AxiError, BloomClear, BucketTable, Dram,
+    Lookup, Reset, Verdict, WayAccess, allowed_verdicts, bloom_mask_of, bloom_word_of, bucket_of,
+    check, copy_of, duplicate, index_bucket_of, load_trace, main, make_fingerprint, signature_of,
+    slice_of, unique, way_word, word_age, word_locator, word_signature, word_valid,
 )
 
 # FINGERPRINT BUILDERS
@@ -575,3 +576,244 @@ def test_container_error_fails_every_joined_miss():
     count = primed(events, [first, second])
     events += [Lookup(1, first, 0, 200), Lookup(2, second, 1, 201), AxiError(cycle=80, container=0xE4)]
     assert sets(events, dram)[count:] == [{duplicate(0xE4, 0), unique}, {duplicate(0xE4, 1), unique}]
+
+
+# BUCKET TABLE AND REVISION B
+
+BUCKET = 7
+A, B, C, D, E = 0xA, 0xB, 0xC, 0xD, 0xE
+HIT = 100                                  # read edge of the hit in each case
+
+
+def filled(revision):
+    """Ways 0 to 3 of BUCKET hold A to D, inserted in that order (ages 3 to 0)."""
+    table = BucketTable(revision)
+    table.run([WayAccess("insert", n, BUCKET, signature, 0x10 + n)
+               for n, signature in enumerate((A, B, C, D))])
+    table.reads.clear()
+    table.writes.clear()
+    return table
+
+
+def lookup(due, signature=A, bucket=BUCKET, **fields):
+    return WayAccess("lookup", due, bucket, signature, **fields)
+
+
+def insert(due, signature=E, bucket=BUCKET, locator=0x7E):
+    return WayAccess("insert", due, bucket, signature, locator)
+
+
+def written(table, edge):
+    return {way: word for write in table.writes if write.edge == edge for way, word in write.words}
+
+
+def ages(table, bucket=BUCKET):
+    return [word_age(word) for word in table.row(bucket)]
+
+
+def test_revision_is_checked():
+    assert BucketTable().revision == BASE
+    with pytest.raises(ValueError):
+        BucketTable("C")
+
+
+def test_base_insert_choice_and_ageing():
+    table = filled(BASE)
+    assert ages(table) == [3, 2, 1, 0]
+    assert [word_signature(w) for w in table.row(BUCKET)] == [A, B, C, D]
+    table.run([insert(HIT, signature=C, locator=0x55)])
+    assert [word_signature(w) for w in table.row(BUCKET)] == [A, B, C, D]
+    assert ages(table) == [4, 3, 0, 1] and word_locator(table.row(BUCKET)[2]) == 0x55
+    table.run([insert(HIT + 10 + n, signature=0x100 + n) for n in range(12)])
+    assert max(ages(table)) <= 15
+    assert table.settled()
+
+
+def test_base_revision_writes_no_hit():
+    table = filled(BASE)
+    [result] = table.run([lookup(HIT)])
+    assert result.hit_way == 0 and not result.touched
+    assert table.writes == []
+
+
+def test_touch_rewrites_the_hit_way_with_age_zero():
+    table = filled(REVISION_B)
+    before = table.row(BUCKET)
+    [result] = table.run([lookup(HIT)])
+    assert result.taken == HIT and result.touched
+    assert table.reads == [(HIT, BUCKET)]
+    assert written(table, HIT + 3) == {0: way_word(A, 0x10, age=0)}
+    assert [w.edge for w in table.writes] == [HIT + 3]
+    assert table.row(BUCKET)[1:] == before[1:]
+    assert table.settled()
+
+
+def test_touch_takes_the_lowest_numbered_hit_way():
+    table = BucketTable(REVISION_B)
+    table.run([insert(0, signature=A, locator=1)])
+    table.rows[BUCKET][2] = way_word(A, 2, age=9)
+    table.macro[BUCKET] = table.row(BUCKET)
+    [result] = table.run([lookup(HIT)])
+    assert result.hit_way == 0 and set(written(table, HIT + 3)) == {0}
+
+
+@pytest.mark.parametrize("fields", [
+    dict(allocates=False),                   # a copy
+    dict(positive=False),                    # Bloom negative, also after a Bloom clear (TB-10)
+    dict(signature=0x99),                    # no way holds the signature
+])
+def test_tb10_no_touch_outside_a_candidate_hit(fields):
+    table = filled(REVISION_B)
+    [result] = table.run([lookup(HIT, **fields)])
+    assert not result.touched and table.writes == []
+
+
+@pytest.mark.parametrize("kind", ["lookup", "insert", "clear"])
+def test_tb1_touch_holds_a_read_due_at_its_edge(kind):
+    other = WayAccess(kind, HIT + 3, bucket=BUCKET + 1, signature=0x99)
+    for revision, taken in ((BASE, HIT + 3), (REVISION_B, HIT + 4)):
+        table = filled(revision)
+        results = table.run([lookup(HIT), other])
+        assert results[0].taken == HIT
+        assert results[1].taken == taken
+
+
+def test_tb2_lookups_behind_see_the_touch():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), lookup(HIT + 1), lookup(HIT + 2, signature=B)])
+    assert [r.touched for r in results] == [True, True, True]
+    assert written(table, HIT + 3) == written(table, HIT + 4) == {0: way_word(A, 0x10, age=0)}
+    assert written(table, HIT + 5) == {1: way_word(B, 0x11, age=0)}
+    assert ages(table)[:2] == [0, 0] and table.settled()
+
+
+def test_tb3_insert_right_behind_drops_the_touch():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), insert(HIT + 1), lookup(HIT + 3, bucket=BUCKET + 1)])
+    assert results[0].touched and results[0].dropped
+    assert written(table, HIT + 3) == {}
+    assert results[2].taken == HIT + 3
+    assert sorted(written(table, HIT + 4)) == [0, 1, 2, 3]
+    row = table.row(BUCKET)
+    assert [word_signature(w) for w in row] == [A, E, C, D]
+    assert [word_age(w) for w in row] == [1, 0, 2, 1]
+    assert table.settled()
+
+
+def test_tb3_insert_of_the_hit_signature_behind():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), insert(HIT + 1, signature=A, locator=0x33)])
+    assert results[0].dropped
+    assert table.row(BUCKET)[0] == way_word(A, 0x33, age=0) and table.settled()
+
+
+def test_tb4_insert_two_behind_ages_the_touched_way():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), insert(HIT + 2)])
+    assert not results[0].dropped
+    assert written(table, HIT + 3) == {0: way_word(A, 0x10, age=0)}
+    assert sorted(written(table, HIT + 5)) == [0, 1, 2, 3]
+    assert ages(table) == [1, 0, 2, 1] and table.settled()
+
+
+@pytest.mark.parametrize("ahead", [1, 2])
+def test_tb5_insert_that_replaces_the_way_ahead_leaves_a_miss(ahead):
+    table = filled(REVISION_B)
+    results = table.run([insert(HIT - ahead), lookup(HIT)])
+    assert results[1].taken == HIT and results[1].hit_way is None
+    assert not results[1].touched and written(table, HIT + 3) == {}
+    assert [word_signature(w) for w in table.row(BUCKET)] == [E, B, C, D]
+
+
+@pytest.mark.parametrize("ahead", [1, 2])
+def test_tb5_insert_ahead_is_seen_by_the_hit(ahead):
+    table = filled(REVISION_B)
+    results = table.run([insert(HIT - ahead, signature=A, locator=0x44), lookup(HIT)])
+    assert results[1].touched
+    assert written(table, HIT + 3) == {0: way_word(A, 0x44, age=0)}
+    assert ages(table) == [0, 3, 2, 1] and table.settled()
+
+
+def test_tb6_insert_into_another_bucket_behind():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), insert(HIT + 1, bucket=BUCKET + 1)])
+    assert not results[0].dropped
+    assert written(table, HIT + 3) == {0: way_word(A, 0x10, age=0)}
+    assert sorted(written(table, HIT + 4)) == [0, 1, 2, 3]
+    assert table.settled()
+
+
+def test_tb7_replay_goes_at_the_touch_edge():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), WayAccess("replay", HIT + 3)])
+    assert results[1].taken == HIT + 3 and not results[1].touched
+    assert written(table, HIT + 3) == {0: way_word(A, 0x10, age=0)}
+    assert table.reads == [(HIT, BUCKET)]
+
+
+@pytest.mark.parametrize("offset, hit_locator", [(-2, 0x66), (-1, 0x66), (1, None), (2, 0x10), (3, 0x10)])
+def test_tb8_targeted_insert_in_every_order(offset, hit_locator):
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), insert(HIT + offset, signature=A, locator=0x66)])
+    assert results[0].hit_way == 0 and results[0].touched
+    touch = written(table, HIT + 3)
+    assert (word_locator(touch[0]) if touch else None) == hit_locator
+    assert table.row(BUCKET)[0] == way_word(A, 0x66, age=0)
+    assert table.settled()
+
+
+def test_tb9_clear_after_a_touch_still_clears():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), WayAccess("clear", HIT + 20, BUCKET, A, locator=0x10, way=0)])
+    assert results[0].touched and results[1].cleared
+    assert written(table, results[1].taken + 3) == {0: 0}
+    assert not word_valid(table.row(BUCKET)[0]) and table.settled()
+
+
+@pytest.mark.parametrize("ahead", [1, 2])
+def test_tb9_clear_ahead_leaves_a_miss(ahead):
+    table = filled(REVISION_B)
+    results = table.run([WayAccess("clear", HIT - ahead, BUCKET, A, locator=0x10, way=0), lookup(HIT)])
+    assert results[0].cleared and results[1].hit_way is None and not results[1].touched
+    assert written(table, HIT + 3) == {}
+
+
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_tb11_tb12_reset_clears_every_touch(revision):
+    table = filled(revision)
+    results = table.run([lookup(HIT), lookup(HIT + 1, signature=B), lookup(HIT + 10)], resets=[HIT + 2])
+    assert results[1].taken == HIT + 1
+    assert results[2].taken == HIT + 2 + SWEEP_ROWS
+    assert all(edge < HIT + 2 or edge >= HIT + 2 + SWEEP_ROWS for edge, _ in table.reads)
+    assert table.row(BUCKET) == [0] * 4 and table.settled()
+    assert results[2].hit_way is None and not results[2].touched
+
+
+def test_port_visible_replacement():
+    """The hit keeps A in revision B, and the fifth insert takes B instead."""
+    kept = {}
+    for revision in REVISIONS:
+        table = filled(revision)
+        table.run([lookup(HIT), insert(HIT + 10)])
+        [later] = table.run([lookup(HIT + 30)])
+        kept[revision] = later.hit_way
+        assert table.settled()
+    assert kept == {BASE: None, REVISION_B: 0}
+
+
+def test_round_robin_hits_never_wait():
+    table = filled(REVISION_B)
+    accesses = [lookup(HIT + 4 * n, signature=(A, B, C, D)[n % 4]) for n in range(16)]
+    results = table.run(accesses)
+    assert [r.taken for r in results] == [a.due for a in accesses]
+
+
+@pytest.mark.parametrize("revision, edges", [
+    (BASE, [0, 1, 2, 3, 4, 5, 6, 7, 8]),
+    (REVISION_B, [0, 1, 2, 6, 7, 8, 12, 13, 14]),
+])
+def test_back_to_back_hits_into_one_slice(revision, edges):
+    table = filled(revision)
+    accesses = [lookup(HIT, signature=(A, B, C, D)[n % 4]) for n in range(9)]
+    results = table.run(accesses)
+    assert [r.taken - HIT for r in results] == edges
