@@ -1,0 +1,61 @@
+include = "signoff/fpi_slice.limits.toml"
+design = "designs/fpi_slice_eco.json"
+
+[files]
+synth = "build/eco/syn/fpi_slice/synth.v"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fpi_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpi_slice.sdc"]
+
+# PORT BUDGETS
+# Both sides of every slice port are registers, and each level gets 0.55 ns of the cycle as outside delay
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# POWER
+# Activity of the all-hit batch of the workload run, the block's sustained rate
+[power]
+workload = "test=workload"
+from_ns = "batch_start_ns"
+to_ns = "batch_end_ns"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# Used by the rest of the design around the slice in the bench
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["st_lost_way"]
+reason = "a waiter always records its locator before its fill-done, so the slice ties the lost-way event low and the top still counts it"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
