@@ -56,3 +56,14 @@ SLICE_LAST_NETLIST ?= $(firstword $(wildcard $(BUILD)/pnr/slice/placed.v) $(SYN_
 .PHONY: prove-slice
 prove-slice: $(SYN_DIR)/fpi_slice/synth.v
 	bash tools/eqcheck.sh fpi_slice $(SLICE_LAST_NETLIST) $(SYN_DIR)/fpi_slice/stages $(SYN_DIR)/eqcheck/fpi_slice $(SLICE_RTL)
+
+# REVISION B
+# The slice from the patched copy, with the same script and constraints
+ECO_SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpi_slice_eco.json"))["files"]))')
+.PHONY: synth-slice-eco
+synth-slice-eco: $(BUILD)/eco/syn/fpi_slice/synth.v
+
+$(BUILD)/eco/syn/fpi_slice/synth.v: $(BUILD)/eco/patched tools/synth.tcl constraints/fpi_slice.sdc
+	@mkdir -p $(@D)
+	SYN_THREADS=$(SYN_THREADS) gatesyn tools/synth.tcl fpi_slice $(@D) constraints/fpi_slice.sdc $(ECO_SLICE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	$(check_constraints)
