@@ -81,6 +81,36 @@ Expected size: about 40 to 90 cells and one flop in the slice, most of them
 in the age bits of the four new words and in the enables. The limit for the
 ECO is 150 cells added and 300 moved.
 
+Synthesis of the whole slice with the project's script and constraints
+(``make synth-slice`` and ``make synth-slice-eco`` at commit db6a3a7, four
+threads) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Slack by the layout estimate (ps)
+   * - base
+     - 19,809
+     - 5,560
+     - 9,975.2
+     - 1
+   * - revision B
+     - 19,880
+     - 5,561
+     - 9,980.0
+     - 4
+
+The difference, 71 cells and one register, is that of two separate
+syntheses and includes whatever the second one restructured. The ECO's own
+count comes from the cones brought into the routed database and is the one
+held to the limit. The latest path of the base slice runs from ``near_q`` to
+``write_words``, the path that the touch lengthens by one select. The
+estimate puts it at 4 ps in revision B, so the layout ECO must watch it.
+
 Build
 -----
 
@@ -114,4 +144,12 @@ Verification
   each rule TB-1 to TB-12.
 * The testbench of revision B is written from the interface specification
   by someone other than the author of the patch, as ``eco/bench.patch``.
-* We also run the base testbench on revision B.
+* We also run the base testbench on revision B. At commit df51b62 every
+  run passes at both levels (``signoff run`` of ``signoff/fpi_slice_eco.toml``
+  and ``signoff/fpi_top_eco.toml`` with ``--only lock,design,bench``), with
+  the batch at 76 cycles and the worst hit at 12. None of its checks depends
+  on the replacement policy.
+
+Not done yet: the testbench of revision B, mutants and coverage on revision
+B, the layout ECO with its equivalence proof and sign-off, and the
+``[frozen]`` table of the configurations.

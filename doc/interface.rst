@@ -534,10 +534,10 @@ three touches, so the way port allows one hit every two cycles a slice.
   the same slice has its verdict after 13 cycles instead of 12. One
   accepted one, two or four edges after it is not delayed.
 
-These figures were measured on the RTL of revision B with the testbench's
-workload run and, for the other orders and the pair of lookups, a variant
-of that run kept outside the repository. The testbench of revision B is to
-measure them on its own.
+These figures were measured on the RTL of revision B at commit df51b62 with
+the testbench's workload run (sign-off bench group) and, for the other
+orders and the pair of lookups, a variant of that run kept outside the
+repository. The testbench of revision B is to measure them on its own.
 
 AXI4 read master
 ----------------
