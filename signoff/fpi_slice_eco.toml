@@ -3,6 +3,8 @@ design = "designs/fpi_slice_eco.json"
 
 [files]
 synth = "build/eco/syn/fpi_slice/synth.v"
+def = "build/pnr/slice_eco/final.def"
+gds = "build/pnr/slice_eco/final.gds"
 
 # MODES
 [[mode]]
@@ -47,15 +49,26 @@ model = ["sim/fakeram7_64x256.v"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["st_lost_way"]
-reason = "a waiter always records its locator before its fill-done, so the slice ties the lost-way event low and the top still counts it"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ECO
+# Revision B is an ECO on the routed base slice. Its ports, pins, outline and
+# clock tree stay as they are, but for the new flop that joins a leaf.
+[frozen]
+start = "build/pnr/slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_buckets.u_write.touch_q*"]
+reason = "the touch's one new flop joins an existing clock leaf of the bucket write logic"
+
+[[goal]]
+figure = "cells_added"
+max = 150.0
+
+[[goal]]
+figure = "cells_moved"
+max = 300.0

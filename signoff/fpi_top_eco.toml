@@ -2,7 +2,9 @@ include = "signoff/fpi_top.limits.toml"
 design = "design_eco.json"
 
 [files]
-synth = "build/eco/syn/fpi_top/synth.v"
+synth = "build/syn/fpi_top/synth.v"
+def = "build/pnr/top_eco/final.def"
+gds = "build/pnr/top_eco/final.gds"
 
 # MODES
 [[mode]]
@@ -40,9 +42,10 @@ model = ["sim/fakeram7_64x256.v"]
 
 [[macro]]
 name = "fpi_slice"
-lef = "build/eco/pnr/slice/fpi_slice.lef"
-gds = "build/eco/pnr/slice/final.gds"
-lib = { slow = "build/eco/pnr/slice/fpi_slice_slow.lib", typical = "build/eco/pnr/slice/fpi_slice_typical.lib", fast = "build/eco/pnr/slice/fpi_slice_fast.lib" }
+lef = "build/pnr/slice_eco/fpi_slice.lef"
+gds = "build/pnr/slice_eco/final.gds"
+lib = { slow = "build/pnr/slice_eco/fpi_slice_slow.lib", typical = "build/pnr/slice_eco/fpi_slice_typical.lib", fast = "build/pnr/slice_eco/fpi_slice_fast.lib" }
+report = "build/signoff/fpi_slice_eco_whole/report.json"
 
 # CROSSINGS
 [[crossing]]
@@ -67,11 +70,6 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset pins past their synchronizers, and the tester drives them with its clocks"
 
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.st_lost_way"]
-reason = "each slice ties st_lost_way low, so its view has no clock arc for it"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -94,3 +92,19 @@ reason = "a burst is 1 or 64 beats (arlen 0 or 63), so the top two bits are alwa
 what = "unread_input"
 names = ["axi_rresp[0]"]
 reason = "OKAY and EXOKAY are both good and SLVERR and DECERR both errors, so only bit 1 is read"
+
+# ECO
+# The top's logic and layout are frozen in revision B, which changes only the
+# slice inside its unchanged outline and pins.
+[frozen]
+start = "build/pnr/top/final.def"
+keep = ["ports", "netlist", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "revision B is the base top with the ECO slice's views"
+
+[[goal]]
+figure = "cells_added"
+max = 150.0
+
+[[goal]]
+figure = "cells_moved"
+max = 300.0
