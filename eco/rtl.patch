@@ -1,8 +1,15 @@
 diff --git a/rtl/fpi_bucket_table.sv b/rtl/fpi_bucket_table.sv
-index 3ec66ad..7b95057 100644
 --- a/rtl/fpi_bucket_table.sv
 +++ b/rtl/fpi_bucket_table.sv
-@@ -16,6 +16,7 @@ module fpi_bucket_table
+@@ -8,6 +8,7 @@
+   // S0 READ
+   input  logic s0_read,
+   input  logic [BUCKET_BITS-1:0] s0_bucket,
++  input  logic [BUCKET_BITS-1:0] s0_insert_bucket,
+ 
+   // S1 AND S2 BUCKETS
+   input  logic s1_read,
+@@ -16,6 +17,7 @@
    input  logic [BUCKET_BITS-1:0] s2_bucket,
  
    // S2 COMPARES
@@ -10,35 +17,72 @@ index 3ec66ad..7b95057 100644
    input  logic s2_insert,
    input  logic s2_clear,
    input  logic [SIG_BITS-1:0] s2_signature,
-@@ -149,8 +150,10 @@ module fpi_bucket_table
+@@ -29,7 +31,8 @@
+   // RESET SWEEP
+   input  logic sweep,
+   input  logic [BUCKET_BITS-1:0] sweep_row,
+-  output logic ways_busy
++  output logic ways_busy,
++  output logic ways_yield
+ );
+ 
+   logic [WAYS-1:0] ce;
+@@ -146,11 +149,13 @@
+     .rst_n(rst_n),
+     .read(s0_read),
+     .read_bucket(s0_bucket),
++    .insert_bucket(s0_insert_bucket),
      .reader(s2_read),
      .insert(s2_insert),
      .clear(s2_clear && clear_match),
 +    .touch(s2_probe && s2_hit),
-+    .near(near_q),
      .bucket(s2_bucket),
 -    .way(s2_insert ? chosen_way : s2_way),
 +    .way(s2_clear ? s2_way : chosen_way),
      .words(words),
      .signature(s2_signature),
      .locator(s2_locator),
+@@ -164,7 +169,8 @@
+     .write_bucket(write_bucket),
+     .write_words(write_words),
+     .last_words(last_words),
+-    .writing(ways_busy)
++    .writing(ways_busy),
++    .touch_yields(ways_yield)
+   );
+ 
+   // MACROS
 diff --git a/rtl/fpi_bucket_write.sv b/rtl/fpi_bucket_write.sv
-index d52d3b8..e7add6d 100644
 --- a/rtl/fpi_bucket_write.sv
 +++ b/rtl/fpi_bucket_write.sv
-@@ -13,8 +13,10 @@ module fpi_bucket_write
+@@ -8,13 +8,15 @@
+   // S0 READ
+   input  logic read,
+   input  logic [BUCKET_BITS-1:0] read_bucket,
++  input  logic [BUCKET_BITS-1:0] insert_bucket,   // the bucket of the insert waiting at S0
+ 
+   // S2 UPDATE
    input  logic reader,                   // any operation that read the bucket at S0
    input  logic insert,
    input  logic clear,
 +  input  logic touch,                    // a candidate hit: the way is written again with age zero
-+  input  logic near,                     // this bucket is the one written at S3
    input  logic [BUCKET_BITS-1:0] bucket,
 -  input  logic [1:0] way,                // the insert's chosen way, or the way to clear
 +  input  logic [1:0] way,                // the insert's chosen way, the way to clear, or the hit way
    input  logic [WAYS-1:0][WAY_WORD_BITS-1:0] words,
    input  logic [SIG_BITS-1:0] signature,
    input  logic [LOCATOR_BITS-1:0] locator,
-@@ -49,11 +51,13 @@ module fpi_bucket_write
+@@ -34,7 +36,8 @@
+   output logic [BUCKET_BITS-1:0] write_bucket,
+   output logic [WAYS-1:0][WAY_WORD_BITS-1:0] write_words,
+   output logic [WAYS-1:0][WAY_WORD_BITS-1:0] last_words,   // S4: as it is after the last cycle
+-  output logic writing
++  output logic writing,
++  output logic touch_yields              // an insert into the touched bucket may be read now
+ );
+ 
+   // S2 NEW WORDS
+@@ -49,11 +52,13 @@
        logic [WAY_AGE_BITS-1:0] age;
  
        age = words[i][WAY_AGE_BITS-1:0];
@@ -53,7 +97,7 @@ index d52d3b8..e7add6d 100644
        end else if (insert && words[i][WAY_VALID_BIT] && age != '1) begin
          next_words[i] = {words[i][WAY_WORD_BITS-1:WAY_AGE_BITS], age + 1'b1};
        end else begin
-@@ -63,12 +67,16 @@ module fpi_bucket_write
+@@ -63,12 +68,16 @@
    end
  
    // S3 WRITE AND S4 IMAGE
@@ -70,43 +114,46 @@ index d52d3b8..e7add6d 100644
        image_valid <= reader;
      end
    end
-@@ -79,13 +87,21 @@ module fpi_bucket_write
+@@ -79,13 +88,23 @@
      last_words <= write_words;
    end
  
--  assign writing = write_ways != '0;
 +  // TOUCH DROP
-+  // An insert right behind a touch of the same bucket writes all four ways from an image that
-+  // already holds the touch, so the touch's own write is dropped and the cycle is left to a read.
++  // An insert into the bucket that a touch is about to write is read in the touch's cycle, and
++  // the touch is not written. The insert reads the row that the touch would have written, so
++  // the address stays on write_bucket.
 +  logic dropped;
 +  logic [WAYS-1:0] write_enables;
 +
-+  assign dropped = touch_q && insert && near;
+   assign writing = write_ways != '0;
++  assign touch_yields = touch_q && insert_bucket == write_bucket;
++  assign dropped = touch_q && read;
 +  assign write_enables = dropped ? '0 : write_ways;
-+  assign writing = write_enables != '0;
  
    // MACRO PORTS
    always_comb begin
      for (int i = 0; i < WAYS; i++) begin
--      ce[i] = sweep || write_ways[i] || read;
+       ce[i] = sweep || write_ways[i] || read;
 -      we[i] = sweep || write_ways[i];
-+      ce[i] = sweep || write_enables[i] || read;
 +      we[i] = sweep || write_enables[i];
        wdata[i] = sweep ? '0 : write_words[i];
      end
      if (sweep) begin
-@@ -100,5 +116,6 @@ module fpi_bucket_write
+@@ -98,7 +117,9 @@
+   end
+ 
    // CHECKS
-   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(read && (writing || sweep)));
+-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(read && (writing || sweep)));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(read && sweep));
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(read && writing && !touch_yields));
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(insert && clear));
 +  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(touch && (insert || clear)));
  
  endmodule
 diff --git a/rtl/fpi_slice.sv b/rtl/fpi_slice.sv
-index da5f7c4..3f687d4 100644
 --- a/rtl/fpi_slice.sv
 +++ b/rtl/fpi_slice.sv
-@@ -299,6 +299,7 @@ module fpi_slice
+@@ -291,6 +291,7 @@
    logic [BUCKET_BITS-1:0] ways_s1_bucket;
    logic ways_s2_read;
    logic [BUCKET_BITS-1:0] ways_s2_bucket;
@@ -114,7 +161,19 @@ index da5f7c4..3f687d4 100644
    logic ways_s2_insert;
    logic ways_s2_clear;
    logic [SIG_BITS-1:0] ways_s2_signature;
-@@ -318,6 +319,7 @@ module fpi_slice
+@@ -300,16 +301,19 @@
+   logic [1:0] s2_hit_way;
+   logic [LOCATOR_BITS-1:0] s2_hit_locator;
+   logic ways_busy;
++  logic ways_yield;
+ 
+   fpi_bucket_table u_buckets (
+     .clk(slice_clk),
+     .rst_n(rst_sync_n),
+     .s0_read(ways_read),
+     .s0_bucket(ways_s0_bucket),
++    .s0_insert_bucket(insert_bucket),
+     .s1_read(ways_s1_read),
      .s1_bucket(ways_s1_bucket),
      .s2_read(ways_s2_read),
      .s2_bucket(ways_s2_bucket),
@@ -122,7 +181,17 @@ index da5f7c4..3f687d4 100644
      .s2_insert(ways_s2_insert),
      .s2_clear(ways_s2_clear),
      .s2_signature(ways_s2_signature),
-@@ -405,6 +407,7 @@ module fpi_slice
+@@ -321,7 +325,8 @@
+     .st_stale_way(st_stale_way),
+     .sweep(reset_sweep),
+     .sweep_row(sweep_row),
+-    .ways_busy(ways_busy)
++    .ways_busy(ways_busy),
++    .ways_yield(ways_yield)
+   );
+ 
+   // PIPELINE
+@@ -397,6 +402,7 @@
      .ways_s1_bucket(ways_s1_bucket),
      .ways_s2_read(ways_s2_read),
      .ways_s2_bucket(ways_s2_bucket),
@@ -130,11 +199,18 @@ index da5f7c4..3f687d4 100644
      .ways_s2_insert(ways_s2_insert),
      .ways_s2_clear(ways_s2_clear),
      .ways_s2_signature(ways_s2_signature),
+@@ -406,6 +412,7 @@
+     .s2_hit_way(s2_hit_way),
+     .s2_hit_locator(s2_hit_locator),
+     .ways_busy(ways_busy),
++    .ways_yield(ways_yield),
+     .rs_valid(rs_valid),
+     .rs_seq(rs_seq),
+     .rs_entry(rs_entry),
 diff --git a/rtl/fpi_slice_pipe.sv b/rtl/fpi_slice_pipe.sv
-index cb4c10a..9cb0e98 100644
 --- a/rtl/fpi_slice_pipe.sv
 +++ b/rtl/fpi_slice_pipe.sv
-@@ -81,6 +81,7 @@ module fpi_slice_pipe
+@@ -81,6 +81,7 @@
    output logic [BUCKET_BITS-1:0] ways_s1_bucket,
    output logic ways_s2_read,
    output logic [BUCKET_BITS-1:0] ways_s2_bucket,
@@ -142,7 +218,40 @@ index cb4c10a..9cb0e98 100644
    output logic ways_s2_insert,
    output logic ways_s2_clear,
    output logic [SIG_BITS-1:0] ways_s2_signature,
-@@ -329,6 +330,7 @@ module fpi_slice_pipe
+@@ -90,6 +91,7 @@
+   input  logic [1:0] s2_hit_way,
+   input  logic [LOCATOR_BITS-1:0] s2_hit_locator,
+   input  logic ways_busy,
++  input  logic ways_yield,               // a touch gives its write cycle to an insert into its bucket
+ 
+   // RESULTS
+   output logic rs_valid,
+@@ -137,6 +139,7 @@
+   logic lookup_ok;
+   logic release_ok;
+   logic insert_ok;
++  logic insert_wins;
+   logic clear_ok;
+   logic replay_ok;
+ 
+@@ -146,6 +149,7 @@
+                   && (!lock_q || reentry_q) && !hold_lookups && !ways_busy
+                   && !bank_writing[lookup_hash[BLOOM_WORD_MSB]] && credit_ok;
+   assign insert_ok = insert_valid && !ways_busy && !reentry_q;
++  assign insert_wins = insert_valid && ways_yield && !reentry_q;
+   assign clear_ok = clear_ready && !ways_busy && !reentry_q;
+   assign replay_ok = replay_ready && credit_ok;
+ 
+@@ -158,7 +162,7 @@
+       take_lookup = 1'b1;
+     end else if (replay_ok) begin
+       take_replay = 1'b1;
+-    end else if (insert_ok) begin
++    end else if (insert_ok || insert_wins) begin
+       take_insert = 1'b1;
+     end else if (clear_ok) begin
+       take_clear = 1'b1;
+@@ -329,6 +333,7 @@
    assign bloom_s2_word = s2_hash_q[BLOOM_WORD_MSB -: 9];
    assign ways_s2_read = s2_allocate_q || s2_matched_q || s2_insert_q || s2_clear_q;
    assign ways_s2_bucket = s2_hash_q[BUCKET_MSB -: BUCKET_BITS];
