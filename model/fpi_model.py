@@ -530,6 +530,7 @@ class AccessResult:
     touched: bool = False
     dropped: bool = False
     cleared: bool = False
+    image: tuple = ()             # the bucket as this access passes it on
     write: dict = field(default_factory=dict)   # way -> word, written at taken + 3
 
 
@@ -545,10 +546,12 @@ class BucketTable:
 
     Accesses are taken at S0 in the slice's order: a replay first, then an
     insert, a way clear and a lookup, each kind in its own order. An access
-    that reads the ways is not taken at an edge that writes. Every access is
-    decided on the bucket as the accesses read before it leave it, and writes
-    three edges after its read. Revision B adds the touch of a candidate hit
-    and its drop behind an insert into the same bucket.
+    that reads the ways is not taken at an edge that writes. It is decided on
+    the bucket as passed on by the access read one edge earlier, else two
+    edges earlier, where that access read the same bucket, and else on the
+    row read from the macro. It writes three edges after its read. Revision B
+    adds the touch of a candidate hit, and the drop of a touch whose write
+    edge an insert into the same bucket takes for its read.
     """
 
     def __init__(self, revision=BASE):
@@ -581,9 +584,16 @@ class BucketTable:
                 return way
         return max(range(WAYS), key=lambda way: (word_age(words[way]), -way))
 
-    def decide(self, result):
+    def visible(self, bucket, edge, by_edge):
+        for back in (1, 2):
+            earlier = by_edge.get(edge - back)
+            if earlier is not None and earlier.access.kind != "replay" and earlier.access.bucket == bucket:
+                return list(earlier.image)
+        return self.macro_row(bucket)
+
+    def decide(self, result, by_edge):
         access = result.access
-        words = self.row(access.bucket)
+        words = self.visible(access.bucket, result.taken, by_edge)
         if access.kind == "insert":
             chosen = self.chosen_way(words, access.signature)
             for way, word in enumerate(words):
@@ -607,6 +617,7 @@ class BucketTable:
                 words[hits[0]] = with_age(words[hits[0]], 0)
                 result.touched = True
                 result.write = {hits[0]: words[hits[0]]}
+        result.image = tuple(words)
         self.rows[access.bucket] = words
 
     # PORT, EDGE BY EDGE
@@ -634,40 +645,41 @@ class BucketTable:
                 waiting = [n for n in waiting if results[n].access.due > edge]
                 by_edge = {}
                 swept_until = edge + SWEEP_ROWS
-            writing = self.write_at(edge, by_edge)
+            pending = self.write_due(edge, by_edge)
             sweeping = swept_until is not None and edge < swept_until
             ready = [n for n in waiting if results[n].access.due <= edge]
             ready.sort(key=lambda n: ACCESS_ORDER.index(results[n].access.kind))
-            if ready:
-                first = results[ready[0]]
-                if first.access.kind == "replay" or not (writing or sweeping):
-                    waiting.remove(ready[0])
-                    first.taken = edge
-                    by_edge[edge] = first
-                    if first.access.kind != "replay":
-                        self.reads.append((edge, first.access.bucket))
-                        self.decide(first)
+            first = results[ready[0]] if ready else None
+            take = first is not None and (first.access.kind == "replay" or (pending is None and not sweeping))
+            if (first is not None and pending is not None and pending.touched and not sweeping
+                    and first.access.kind == "insert" and first.access.bucket == pending.access.bucket):
+                pending.dropped = True
+                pending = None
+                take = True
+            if pending is not None:
+                self.land(edge, pending)
+            if take:
+                waiting.remove(ready[0])
+                first.taken = edge
+                by_edge[edge] = first
+                if first.access.kind != "replay":
+                    self.reads.append((edge, first.access.bucket))
+                    self.decide(first, by_edge)
             edge += 1
             if edge > limit:
                 raise RuntimeError("the way port made no progress")
         return results
 
-    def write_at(self, edge, by_edge):
-        """Make the write due at this edge, if any, and say whether the port writes."""
+    def write_due(self, edge, by_edge):
         source = by_edge.get(edge - WRITE_DELAY)
-        if source is None or not source.write:
-            return False
-        behind = by_edge.get(edge - WRITE_DELAY + 1)
-        if (source.touched and behind is not None and behind.access.kind == "insert"
-                and behind.access.bucket == source.access.bucket):
-            source.dropped = True
-            return False
+        return source if source is not None and source.write else None
+
+    def land(self, edge, source):
         row = self.macro_row(source.access.bucket)
         for way, word in source.write.items():
             row[way] = word
         self.macro[source.access.bucket] = row
         self.writes.append(PinWrite(edge, source.access.bucket, tuple(sorted(source.write.items()))))
-        return True
 
 
 # TRACE FILES

@@ -657,6 +657,26 @@ def test_touch_takes_the_lowest_numbered_hit_way():
     assert result.hit_way == 0 and set(written(table, HIT + 3)) == {0}
 
 
+def test_touch_skips_an_invalid_way_with_a_zero_signature():
+    table = BucketTable(REVISION_B)
+    table.run([insert(0, signature=A, locator=1), insert(1, signature=0, locator=2),
+               insert(2, signature=C, locator=3)])
+    table.run([WayAccess("clear", 10, BUCKET, A, locator=1, way=0)])
+    assert table.row(BUCKET)[0] == 0 and word_signature(table.row(BUCKET)[1]) == 0
+    [result] = table.run([lookup(HIT, signature=0)])
+    assert result.hit_way == 1 and set(written(table, HIT + 3)) == {1}
+
+
+def test_ties_on_age_go_to_the_lowest_way():
+    """Hits on C, B and A leave every age at 0, so E replaces A, the latest hit, and D stays."""
+    table = filled(REVISION_B)
+    table.run([lookup(HIT, signature=C), lookup(HIT + 10, signature=B), lookup(HIT + 20, signature=A)])
+    assert ages(table) == [0, 0, 0, 0]
+    table.run([insert(HIT + 30)])
+    assert [word_signature(w) for w in table.row(BUCKET)] == [E, B, C, D]
+    assert ages(table) == [0, 1, 1, 1] and table.settled()
+
+
 @pytest.mark.parametrize("fields", [
     dict(allocates=False),                   # a copy
     dict(positive=False),                    # Bloom negative, also after a Bloom clear (TB-10)
@@ -670,12 +690,15 @@ def test_tb10_no_touch_outside_a_candidate_hit(fields):
 
 @pytest.mark.parametrize("kind", ["lookup", "insert", "clear"])
 def test_tb1_touch_holds_a_read_due_at_its_edge(kind):
-    other = WayAccess(kind, HIT + 3, bucket=BUCKET + 1, signature=0x99)
-    for revision, taken in ((BASE, HIT + 3), (REVISION_B, HIT + 4)):
-        table = filled(revision)
-        results = table.run([lookup(HIT), other])
-        assert results[0].taken == HIT
-        assert results[1].taken == taken
+    for bucket in (BUCKET + 1, BUCKET):
+        if kind == "insert" and bucket == BUCKET:
+            continue
+        other = WayAccess(kind, HIT + 3, bucket=bucket, signature=0x99)
+        for revision, taken in ((BASE, HIT + 3), (REVISION_B, HIT + 4)):
+            table = filled(revision)
+            results = table.run([lookup(HIT), other])
+            assert results[0].taken == HIT and not results[0].dropped
+            assert results[1].taken == taken
 
 
 def test_tb2_lookups_behind_see_the_touch():
@@ -687,24 +710,57 @@ def test_tb2_lookups_behind_see_the_touch():
     assert ages(table)[:2] == [0, 0] and table.settled()
 
 
-def test_tb3_insert_right_behind_drops_the_touch():
+def test_tb3_insert_at_the_touch_edge_drops_the_touch():
     table = filled(REVISION_B)
-    results = table.run([lookup(HIT), insert(HIT + 1), lookup(HIT + 3, bucket=BUCKET + 1)])
+    results = table.run([lookup(HIT), insert(HIT + 3)])
     assert results[0].touched and results[0].dropped
+    assert results[1].taken == HIT + 3 and (HIT + 3, BUCKET) in table.reads
     assert written(table, HIT + 3) == {}
-    assert results[2].taken == HIT + 3
-    assert sorted(written(table, HIT + 4)) == [0, 1, 2, 3]
+    assert sorted(written(table, HIT + 6)) == [0, 1, 2, 3]
+    row = table.row(BUCKET)
+    assert [word_signature(w) for w in row] == [E, B, C, D]
+    assert [word_age(w) for w in row] == [0, 3, 2, 1]
+    assert table.settled()
+
+
+@pytest.mark.parametrize("between", [1, 2])
+def test_tb3_dropped_touch_passed_on_by_a_lookup_between(between):
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), lookup(HIT + between, signature=0x99), insert(HIT + 3)])
+    assert results[0].dropped and results[2].taken == HIT + 3
     row = table.row(BUCKET)
     assert [word_signature(w) for w in row] == [A, E, C, D]
     assert [word_age(w) for w in row] == [1, 0, 2, 1]
     assert table.settled()
 
 
-def test_tb3_insert_of_the_hit_signature_behind():
+def test_tb3_insert_of_the_hit_signature_at_the_touch_edge():
     table = filled(REVISION_B)
-    results = table.run([lookup(HIT), insert(HIT + 1, signature=A, locator=0x33)])
+    results = table.run([lookup(HIT), insert(HIT + 3, signature=A, locator=0x33)])
     assert results[0].dropped
     assert table.row(BUCKET)[0] == way_word(A, 0x33, age=0) and table.settled()
+
+
+def test_tb3_replay_at_the_touch_edge_keeps_the_touch():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), WayAccess("replay", HIT + 3), insert(HIT + 3)])
+    assert results[1].taken == HIT + 3 and results[2].taken == HIT + 4
+    assert not results[0].dropped
+    assert written(table, HIT + 3) == {0: way_word(A, 0x10, age=0)}
+    assert ages(table) == [1, 0, 2, 1] and table.settled()
+
+
+def test_tb4_insert_right_behind_keeps_the_touch():
+    table = filled(REVISION_B)
+    results = table.run([lookup(HIT), insert(HIT + 1), lookup(HIT + 3, bucket=BUCKET + 1)])
+    assert not results[0].dropped
+    assert written(table, HIT + 3) == {0: way_word(A, 0x10, age=0)}
+    assert results[2].taken == HIT + 5
+    assert sorted(written(table, HIT + 4)) == [0, 1, 2, 3]
+    row = table.row(BUCKET)
+    assert [word_signature(w) for w in row] == [A, E, C, D]
+    assert [word_age(w) for w in row] == [1, 0, 2, 1]
+    assert table.settled()
 
 
 def test_tb4_insert_two_behind_ages_the_touched_way():
@@ -751,7 +807,7 @@ def test_tb7_replay_goes_at_the_touch_edge():
     assert table.reads == [(HIT, BUCKET)]
 
 
-@pytest.mark.parametrize("offset, hit_locator", [(-2, 0x66), (-1, 0x66), (1, None), (2, 0x10), (3, 0x10)])
+@pytest.mark.parametrize("offset, hit_locator", [(-2, 0x66), (-1, 0x66), (1, 0x10), (2, 0x10), (3, None), (4, 0x10)])
 def test_tb8_targeted_insert_in_every_order(offset, hit_locator):
     table = filled(REVISION_B)
     results = table.run([lookup(HIT), insert(HIT + offset, signature=A, locator=0x66)])
