@@ -405,7 +405,7 @@ Revision B: touch on hit
 ------------------------
 
 Revision B replaces the ways' replacement policy with touch on hit: a hit
-makes its way the youngest in its bucket. It changes only the bucket table of
+rewrites its way with age 0. It changes only the bucket table of
 the slices. Everything else in this document holds for both revisions, and so
 do the verdict rules, which leave open whether a fingerprint is found in the
 cache or through the DRAM index. The top level is the same in both, so
@@ -414,10 +414,17 @@ cache or through the DRAM index. The top level is the same in both, so
 A lookup touches when it allocates an in-flight entry (it is not a copy), its
 Bloom test is positive, and a valid way of its bucket holds its signature.
 These are the lookups that the slice sends to verify as candidates under
-rule 3. The hit way is the lowest-numbered way with the signature. A lookup
-read at edge R writes, at edge R + 3, its hit way alone in its own row, with
-the word that it found and the age set to 0. The other fields are
+rule 3. The hit way is the lowest-numbered valid way with the signature. A
+lookup read at edge R writes, at edge R + 3, its hit way alone in its own
+row, with the word that it found and the age set to 0. The other fields are
 unchanged.
+
+A touch sets the age of its own way and of no other. The insert's choice of
+way is the same as in the base revision, so ways that tie on the highest
+age are replaced lowest number first, whichever of them hit last. For
+example, inserts of A, B, C and D leave ages 3, 2, 1 and 0. Hits on C, B and
+then A leave every age at 0, and a fifth insert, of E, then replaces A, the
+latest hit, and keeps D, which never hit.
 
 A copy, a Bloom-negative lookup, a lookup whose signature is in no valid way
 and a replay never touch. A lookup sent back by a rejected in-flight match
@@ -430,24 +437,34 @@ touches only on the pass that allocates.
      - Other access
      - Outcome
    * - TB-1
-     - any lookup, insert or way clear, of any bucket, due at R + 3
+     - lookup or way clear of any bucket, or insert into another bucket,
+       due at R + 3
      - The touch writes at R + 3 and the other access is read at the next
-       edge without a write. The hit's own verdict is not delayed.
+       edge without a write. The hit's own verdict is not delayed. The
+       requirement gives the touch's write edge to an insert into the same
+       bucket alone. An insert into another bucket cannot share the port,
+       whose address at R + 3 is the touch's row, and a way clear waits like
+       a lookup, which keeps the bucket compare on the insert alone.
    * - TB-2
      - lookup of the same bucket read at R + 1 or R + 2
      - It is decided on the touched word (age 0). If it touches the same
        way too, its own touch writes the same word at its read + 3.
    * - TB-3
-     - insert into the same bucket read at R + 1
-     - The touch is dropped: nothing is written at R + 3, and an access due
-       then is read at R + 3. The insert writes all four ways at R + 4 from
-       the touched bucket, so the hit way ends with age 1, or with the
-       insert's own word at age 0 where the insert chose it. The contents
-       after R + 4 are those of both writes.
+     - insert into the same bucket due at R + 3
+     - The insert is read at R + 3 and the touch is dropped: nothing is
+       written at R + 3. The insert is decided on the row as the macros hold
+       it, without the touch, unless an access of the same bucket read at
+       R + 1 or R + 2 passed the touched word on (TB-2). It writes all four
+       ways at R + 6. Without such an access the hit way keeps its old age
+       and ages by one, or is replaced if it is the oldest. A replay taken
+       at R + 3 goes first (TB-7), and while a lookup rejected by the full
+       compare waits to be read again no insert is taken. In both cases the
+       touch writes at R + 3 and the insert is read later, under TB-4.
    * - TB-4
-     - insert into the same bucket read at R + 2 or later
-     - The touch writes at R + 3 and the insert at its read + 3, ageing the
-       hit way to 1 unless it chooses it.
+     - insert into the same bucket read at R + 1, R + 2 or R + 4 and later
+     - The touch writes at R + 3 and the insert at its read + 3. The insert
+       is decided on the touched word and ages the hit way to 1, unless it
+       chooses that way.
    * - TB-5
      - insert into the same bucket read at R - 1 or R - 2 (written between
        the hit's read and its touch)
@@ -462,12 +479,14 @@ touches only on the pass that allocates.
    * - TB-7
      - replay
      - It reads no way, is taken at R + 3 like any other edge, and never
-       touches.
+       touches. An insert due at R + 3 then waits, and the touch is written.
    * - TB-8
      - the fill's insert of a waiter's own signature with its locator
      - An insert like any other (TB-3 to TB-5). In every order the way with
        the signature ends with the insert's locator and age 0. The hit
        returns the insert's locator under TB-5 and the old one otherwise.
+       Under TB-3 no touch is written, and under TB-4 the touch writes the
+       old locator before the insert writes the new one.
    * - TB-9
      - way clear after a verify that found other data
      - Its read always follows the touch, because the verify outcome reaches
@@ -485,19 +504,27 @@ touches only on the pass that allocates.
      - No lookup is read during the sweep, so no touch is written in it.
    * - TB-12
      - reset in the middle
-     - A touch of a lookup read before ``rst_n`` falls may be written or
-       not. The order is free. The sweep then writes every row zero, so no
+     - Every way write due from the edge at which ``rst_n`` falls until the
+       slice's reset sweep starts may be made or not. This includes the touch
+       of every lookup read in that window, whether it was accepted before
+       or after ``rst_n`` fell. The sweep then writes every row zero, so no
        touch outlives a reset.
 
 What is free in revision B:
 
 * Which of a lookup and an insert that reach a slice close together is read
   first, as in the base revision (same bucket, above). At the ports it is
-  therefore free whether a given touch is dropped (TB-3) or sees the insert
-  (TB-5). At the macro pins the read edges fix it.
+  therefore free whether a given touch is dropped (TB-3), written before
+  the insert (TB-4) or written after it (TB-5). At the macro pins the read
+  edges fix it.
 * The touch of a lookup discarded by a reset (TB-12).
 * Ages are never seen at the ports except through the insert's choice of
   way.
+
+TB-3 is the one case in which revision B departs from two rules of the
+bucket table above. A way is read at an edge at which a write was due, and
+the insert is not decided on the bucket as every access read before it
+leaves it, since the dropped touch is missing.
 
 Seen at the ports. Inserts of signatures A, B, C and D into an empty bucket,
 in that order, leave ways 0 to 3 with ages 3, 2, 1 and 0. A hit on A (a
@@ -521,24 +548,41 @@ three touches, so the way port allows one hit every two cycles a slice.
   touch of the lookup before. No lookup waits, and the batch takes 76
   cycles with the worst hit at 12, as in the base revision, within the
   specification's 80 and 16.
-* A lookup that waits for a touch (TB-1) costs the verify stage, which takes
-  one slice result a cycle, a cycle that a stream at one lookup a cycle never
-  gives back, and the result credits then hold the slices back. The same 64
-  fingerprints offered in the repeating slice order 0, 1, 2, 0, 3, 1, 2, 3,
-  which is even over the slices but not round robin, take 131 cycles with a
-  worst hit of 48 in revision B, against 76 and 12 in the base revision.
-  Revision B misses the specification's 80-cycle batch and 16-cycle hit for
-  such orders. In pairs (0, 0, 1, 1, 2, 2, 3, 3) it keeps 76 and 12. In
-  blocks of 16 a slice the batch takes 159 cycles, and 152 in the base
-  revision, a miss of both.
+* A lookup that waits for a touch (TB-1) can reach verify after a lookup of
+  another slice that was accepted after it. Its verdict then reaches the
+  reorder buffer out of order, and the buffer writes it to its macro instead
+  of passing it straight on. While the head of the buffer is in the macro,
+  every verdict takes the macro twice, for its write and for the head read,
+  so the buffer sends at most one verdict every two cycles. Its completion
+  queue fills, verify takes a result only every other cycle, the slices run
+  out of result credits and ``fp_ready`` falls. A stream at one lookup a
+  cycle never lets the buffer empty its macro, so one wait halves the rate
+  for the rest of the stream.
+* The same 64 fingerprints offered in the repeating slice order 0, 1, 2, 0,
+  3, 1, 2, 3, which is even over the slices but not round robin, take 131
+  cycles with a worst hit of 48 in revision B, against 76 and 12 in the base
+  revision. The first wait is that of slice 0's second lookup (the fourth
+  offered), whose completion reaches the buffer after that of the fifth.
+  From then on 53 of the 64 verdicts go through the buffer's macro, and none
+  in the base revision. Revision B misses the specification's 80-cycle batch
+  and 16-cycle hit for such orders. The wait is the one that the
+  requirement asks for, and the reorder buffer and verify are top-level
+  logic, which the ECO may not change, so the miss stays.
+* In pairs (0, 0, 1, 1, 2, 2, 3, 3) revision B keeps 76 and 12. In blocks of
+  16 a slice the batch takes 159 cycles with a worst hit of 19, and 152 with
+  22 in the base revision, a miss of both.
 * In an otherwise idle block, a lookup accepted three edges after a hit into
   the same slice has its verdict after 13 cycles instead of 12. One
   accepted one, two or four edges after it is not delayed.
 
-These figures were measured on the RTL of revision B at commit df51b62 with
-the testbench's workload run (sign-off bench group) and, for the other
-orders and the pair of lookups, a variant of that run kept outside the
-repository. The testbench of revision B is to measure them on its own.
+The round-robin figures come from the testbench's workload run (sign-off
+bench group) on the RTL of revision B at commit 0bf91ee. The other orders
+were run in the simulator on the same commit, from a copy of the testbench
+in which the batch's lookup i takes entry 4 (i / 8) + s of its container,
+with s taken from the order instead of i mod 4, so that it falls in slice s.
+That copy is not kept in the repository. The pair of lookups 13 cycles
+apart was measured the same way at commit df51b62. The testbench of
+revision B is to measure these orders on its own.
 
 AXI4 read master
 ----------------
