@@ -2,12 +2,14 @@ Revision B: touch-on-hit ECO
 ============================
 
 Revision B makes a bucket hit rewrite its way with age zero, so that the
-ways that hit stay in the table and the insert's oldest-way choice falls on
-ways that do not. The behaviour at the ports and at the way macros is in the
-interface specification, section "Revision B: touch on hit" (rules TB-1 to
-TB-12). The change comes after netlist freeze, so the base revision's RTL,
-testbench and scripts stay as they are, and revision B is built from a
-patched copy and laid out as an ECO on the routed base slice.
+insert's oldest-way choice falls first on ways that have not hit since the
+last insert. Ways that tie on age are still replaced lowest number first,
+so a recent hit can be replaced before an older one. The behaviour at the
+ports and at the way macros is in the interface specification, section
+"Revision B: touch on hit" (rules TB-1 to TB-12). The change comes after
+netlist freeze, so the base revision's RTL, testbench and scripts stay as
+they are, and revision B is built from a patched copy and laid out as an
+ECO on the routed base slice.
 
 RTL change
 ----------
@@ -26,26 +28,30 @@ alone.
      - Change
    * - ``fpi_slice_pipe``
      - new output ``ways_s2_probe``: an allocating lookup at S2 whose Bloom
-       test is positive (one gate)
+       test is positive (one gate). New input ``ways_yield``: an insert is
+       also taken at S0 while ``ways_busy`` is high, if the write due is a
+       touch of the insert's bucket (``insert_wins``).
    * - ``fpi_slice``
-     - connects ``ways_s2_probe`` to the bucket table
+     - connects ``ways_s2_probe``, ``ways_yield`` and the insert queue's
+       head bucket to the bucket table
    * - ``fpi_bucket_table``
      - ``touch`` is ``s2_probe`` and ``s2_hit``. The way select becomes the
        chosen way for everything but a clear, since the chosen way is the
-       hit way whenever the signature is in the bucket. The forward select
-       ``near_q`` goes to the write module.
+       hit way whenever the signature is in the bucket. The insert's bucket
+       goes to the write module, and ``ways_yield`` comes back from it.
    * - ``fpi_bucket_write``
      - the touch case in the S2 word and enable logic, the register
-       ``touch_q``, and the drop of a touch's write at S3
+       ``touch_q``, the compare of ``write_bucket`` with the insert's bucket
+       (``touch_yields``), and the drop of the touch's write enables when
+       the insert is read
 
 The only register added is ``touch_q`` (one flop), which marks the S3 write
 as a touch. Everything else reuses registers the pipeline already has:
 ``write_ways``, ``write_bucket`` and ``write_words`` carry the touch to the
-macros as they carry an insert, ``last_words`` forwards it to later readers,
-and ``near_q`` says whether the operation at S2 read the bucket being
-written.
+macros as they carry an insert, and ``last_words`` forwards it to later
+readers.
 
-Write arbitration on the way port, per cycle:
+Way port, per cycle:
 
 .. list-table::
    :header-rows: 1
@@ -58,31 +64,46 @@ Write arbitration on the way port, per cycle:
      - as in the base revision
    * - 2
      - the S3 write of an insert, a clear or a touch
-     - a touch is dropped when the operation at S2 is an insert into the
-       same bucket (``touch_q``, ``insert`` and ``near_q``)
+     - a touch is dropped when the insert at the head of the insert queue
+       is for its bucket and is taken at S0
    * - 3
      - the S0 read
-     - waits while ``writing`` is high
+     - waits while ``writing`` is high, except for that insert
 
-The drop costs nothing in content. The insert behind the touch has taken
-the touched word through the forward path and writes all four ways one cycle
-later, so its write holds the touch, and the freed cycle goes to a read.
+The drop follows the requirement as it is written. The insert is read at
+the touch's write edge, so it reads the row without the touch. Its S2
+forwarding covers the accesses read one and two edges before it, as in the
+base revision, and the touch, read three edges before it, is the one write
+that it misses. An access of the same bucket read between the two passes
+the touched word on, and then the insert's write keeps the touch. Nothing
+else is lost, because the insert writes all four ways at its read + 3 from a
+bucket that holds every other change. The row is the same for the read and for the
+write that was due, so the address select stays as it was. ``ce`` stays
+high for the read, and only ``we`` falls.
+
+An insert into another bucket, a way clear and a lookup wait for the
+touch's write as for any other. A replay is taken first when one is ready,
+and then the touch is written and the insert waits. The model of the bucket
+table has the same rules, and the cases in which an insert meets a touch
+are rules TB-1, TB-3, TB-4 and TB-7 of the interface specification.
 
 The stall enters the pipeline where the base revision already stops S0 for
-an insert's write. ``ways_busy`` (the write module's ``writing``) holds back
-lookups, inserts and clears in ``fpi_slice_pipe``, so a touch stalls them
-with no change to the pipe. Replays and releases do not read the ways and are
-not held. The hit's own verdict continues from S3 as before.
+an insert's write. ``ways_busy`` (the write module's ``writing``, unchanged)
+holds back lookups, inserts and clears in ``fpi_slice_pipe``, so a touch
+stalls them, and only the insert's term gains ``insert_wins``. Replays and
+releases do not read the ways and are not held. The hit's own verdict
+continues from S3 as before.
 
-The assertions of the write module gain one: a touch never comes with an
-insert or a clear.
+The assertions of the write module gain two: a touch never comes with an
+insert or a clear, and a read while a write is due happens only when the
+write is a touch of the insert's bucket.
 
 Expected size: about 40 to 90 cells and one flop in the slice, most of them
 in the age bits of the four new words and in the enables. The limit for the
 ECO is 150 cells added and 300 moved.
 
 Synthesis of the whole slice with the project's script and constraints
-(``make synth-slice`` and ``make synth-slice-eco`` at commit db6a3a7, four
+(``make synth-slice`` and ``make synth-slice-eco`` at commit 0bf91ee, four
 threads) gives:
 
 .. list-table::
@@ -94,22 +115,51 @@ threads) gives:
      - Cell area (um2)
      - Slack by the layout estimate (ps)
    * - base
-     - 19,809
-     - 5,560
-     - 9,975.2
-     - 1
+     - 19,777
+     - 5,542
+     - 9,965.5
+     - 0.3
    * - revision B
-     - 19,880
-     - 5,561
-     - 9,980.0
-     - 4
+     - 19,802
+     - 5,543
+     - 9,966.0
+     - 0.4
 
-The difference, 71 cells and one register, is that of two separate
+The difference, 25 cells and one register, is that of two separate
 syntheses and includes whatever the second one restructured. The ECO's own
-count comes from the cones brought into the routed database and is the one
-held to the limit. The latest path of the base slice runs from ``near_q`` to
-``write_words``, the path that the touch lengthens by one select. The
-estimate puts it at 4 ps in revision B, so the layout ECO must watch it.
+count is taken in the routed database and is the one held to the limit.
+The latest path of both runs from ``far_q`` to ``write_words``.
+
+The bucket compare lies on the S0 choice, which reaches the macros' enables
+and the S1 registers. We timed the paths that end there on the synthesized
+netlists, with wires estimated from the area (slack in ps, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Base
+     - Revision B
+     - Start of the revision B path
+   * - way macros' ``we``
+     - 553
+     - 76
+     - ``insert_read`` of the slice input
+   * - way macros' ``ce``
+     - 109
+     - 71
+     - ``insert_read`` of the slice input
+   * - way macros' address
+     - 74
+     - 52
+     - ``clear_q`` of the in-flight table
+   * - S1 registers of the pipe
+     - 110
+     - 32
+     - ``insert_read`` of the slice input
+
+Every path meets 1 ns, but the one into the S1 hash register has lost 78
+ps, so the layout ECO must watch it along with the S2 forward path.
 
 Build
 -----
@@ -141,14 +191,38 @@ Verification
 ------------
 
 * The reference model takes the revision as an option and has a test for
-  each rule TB-1 to TB-12.
+  each rule TB-1 to TB-12, and for ties on age and an invalid way with a
+  zero signature. ``python3 -m pytest tests/test_model.py`` passes its 92
+  tests at commit a92fec1. Seven tests of TB-3, TB-4 and TB-8 fail on the
+  model of commit 0bf91ee, which still dropped the touch behind an insert
+  read one edge after the hit. The two other new cases fail on copies of
+  the model that break ties to the highest way or let an invalid way hit.
 * The testbench of revision B is written from the interface specification
   by someone other than the author of the patch, as ``eco/bench.patch``.
-* We also run the base testbench on revision B. At commit df51b62 every
-  run passes at both levels (``signoff run`` of ``signoff/fpi_slice_eco.toml``
-  and ``signoff/fpi_top_eco.toml`` with ``--only lock,design,bench``), with
-  the batch at 76 cycles and the worst hit at 12. None of its checks depends
-  on the replacement policy.
+* We also run the base testbench on revision B. At commit a92fec1 every run
+  passes at both levels (``signoff run`` of ``signoff/fpi_slice_eco.toml``
+  and ``signoff/fpi_top_eco.toml`` with ``--only lock,design,bench`` and
+  their own output folders), with the batch at 76 cycles and the worst hit
+  at 12. No base check can fail on revision B. The base testbench has no
+  monitor on the way macros, so the touch's writes, which the base rules
+  at the pins do not allow for a lookup, go unseen. It checks latency only
+  as the workload's worst hit against 16 cycles, so the 13-cycle hit behind
+  a touch passes. Its one case on replacement (SR-5, in ``test=review``)
+  looks up the four kept containers before the two lost ones, and their
+  touches leave every age at 0, so the index reads are those of the base
+  revision. The run also shows the base testbench's limit. In
+  ``test=traffic`` (seeds 1 and 2), ``test=review`` and ``test=pipeline``
+  the slices write 457, 437, 189 and 83 touches and drop none, so TB-3 is
+  left to the testbench of revision B.
+* We compared the patched bucket table with the model at the macro pins in
+  a scratch run on commit 0bf91ee, not kept in the repository. A harness in
+  the simulator drove ``fpi_bucket_table`` with the pipe's S0 choice for
+  lookups, inserts and way clears (no replays), and the model took the same
+  accesses. Reads and writes agreed edge by edge in 15 directed sequences
+  (cases of TB-1, TB-3, TB-4, TB-5 and TB-8, ties, and two drops in a row)
+  and 40 random
+  ones of 120 accesses over two buckets, with 143 drops in all. A copy of
+  the write module that never drops failed the comparison.
 
 Not done yet: the testbench of revision B, mutants and coverage on revision
 B, the layout ECO with its equivalence proof and sign-off, and the
