@@ -5,7 +5,9 @@ The plan was reviewed twice before design work, from the requirements and the
 plan alone, by working concrete cases through it. The first review found
 DR-01 to DR-12, the second SR-1 to SR-5. The protocol models and our own work
 added the rows after those, and a review of the first routed
-layouts gave LR-1 to LR-7. Each row names the test or run that covers it.
+layouts gave LR-1 to LR-7. A review of revision B (touch on hit), from the
+requirements, the interface specification and the ECO plan, gave EB-1 to
+EB-8. Each row names the test or run that covers it.
 Bench runs are named by their plusargs (``test=review`` and so on), model
 tests by their pytest name, and Murphi models by file.
 
@@ -337,6 +339,96 @@ tests by their pytest name, and Murphi models by file.
        19,770 and top 50,123 standard cells, each adding up), and
        ``make unit-sizes-bad``, which fails on a cut netlist and on one with
        a register named twice
+   * - EB-1
+     - The ECO plan brings the fan-in cones of ``write_ways``,
+       ``write_words``, ``touch_q`` and the way enables into the routed
+       database. The cone of ``write_words`` holds the S2 forward select of
+       the whole bucket, the signature compares and the age logic, several
+       hundred cells, far above 150 added and 300 moved, and it would undo
+       the closed timing of the compare area.
+     - high
+     - The layout ECO keeps every cell whose function is unchanged, adds
+       only the gates in front of the points where the netlists differ, and
+       counts added and moved cells before routing.
+     - the ECO run
+   * - EB-2
+     - A hit read at R and an insert into its bucket due at R + 3. The plan
+       read the insert at R + 4 and dropped the touch's write only behind an
+       insert read at R + 1, which writes the touch anyway, while the
+       requirement gives the touch's write cycle to the insert.
+     - medium
+     - The insert is read at R + 3 and the touch is not written (TB-3). The
+       write module compares ``write_bucket`` with the insert queue's head,
+       and the pipe takes that insert while the touch is due. An insert read
+       at R + 1 now comes under TB-4. Lookups, clears and inserts into other
+       buckets wait (TB-1). The worst S0 path, into the S1 registers, keeps
+       32 ps at synthesis.
+     - ``test_tb3_*``, ``test_tb4_insert_right_behind_keeps_the_touch`` and
+       ``test_tb8_*`` in ``tests/test_model.py``, and a scratch comparison
+       of the patched bucket table with the model at the macro pins
+       (commit 0bf91ee, 55 sequences, 143 drops). The testbench of revision
+       B is still to come.
+   * - EB-3
+     - The batch in slice order 0, 1, 2, 0, 3, 1, 2, 3 took 131 cycles with
+       a worst hit of 48 in revision B, against 76 and 12 in the base
+       revision, while a model of the one-cycle wait gives about 77 and 13.
+       The figure named no run.
+     - medium
+     - None possible in the ECO. The lookup that waits for a touch completes
+       after a later one, so the reorder buffer writes it to its macro, and
+       from then on each verdict takes the buffer's single port twice. The
+       buffer, verify and their issue rule are frozen top-level logic and the
+       wait is the one required, so the miss is listed in the interface
+       specification with its figure and cause.
+     - workload runs of the orders in the simulator at commit 0bf91ee, from
+       a copy of the testbench described in the interface specification
+       (131 and 48 for that order, 53 of 64 verdicts through the macro)
+   * - EB-4
+     - Inserts of A, B, C and D, then hits on C, B and A, leave every age at
+       0. A fifth insert replaces A, the latest hit, and keeps D, which never
+       hit, while the documents said that a hit makes its way the youngest.
+     - low
+     - The documents say that a touch sets only its own way's age and that
+       ties go to the lowest way number, with this case as the example.
+     - ``test_ties_on_age_go_to_the_lowest_way`` in ``tests/test_model.py``
+   * - EB-5
+     - Way 0 invalid, so all zero, and way 2 valid with signature 0. For a
+       lookup with signature 0 the interface specification named way 0 as
+       the hit way, while the slice touches way 2.
+     - low
+     - The hit way is the lowest-numbered valid way with the signature.
+     - ``test_touch_skips_an_invalid_way_with_a_zero_signature`` in
+       ``tests/test_model.py``
+   * - EB-6
+     - ``fp_ready`` stays 1 until the second edge after ``rst_n`` falls, and
+       the slice's reset comes later, so lookups read after ``rst_n`` fell
+       can touch before the sweep. TB-12 covered only lookups read before.
+     - low
+     - TB-12 leaves free every way write from the edge at which ``rst_n``
+       falls until the sweep starts.
+     - no test, since the writes are free. The sweep's clearing of every
+       row is checked by ``test_tb11_tb12_reset_clears_every_touch``.
+   * - EB-7
+     - The base testbench was run on revision B with no word on the checks
+       that cannot hold there: the interface example's ``INDEX_READS``, the
+       base rule that a lookup writes no way, and the 13-cycle hit behind a
+       touch.
+     - low
+     - The ECO plan states that no base check can fail on revision B, since
+       the base testbench has no monitor on the way macros, bounds only the
+       worst hit of the batch, and orders its replacement case (SR-5) so
+       that both revisions read the same. It also states that the base runs
+       drop no touch.
+     - ``signoff run`` of both revision B configurations with ``--only
+       lock,design,bench`` at commit a92fec1: 11 of 11 runs pass at each
+       level, batch 76 cycles, hit 12
+   * - EB-8
+     - The sign-off configurations of revision B held the base limits but
+       no ``[frozen]`` table and no targets of their own (150 cells added,
+       300 moved, frozen macros, pins, grid, clock tree and top).
+     - low
+     - The table and the targets are added to both configurations.
+     - the ``[frozen]`` table of the ECO configurations
 
 Surviving mutants
 -----------------
