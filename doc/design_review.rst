@@ -382,7 +382,8 @@ tests by their pytest name, and Murphi models by file.
        specification with its figure and cause.
      - workload runs of the orders in the simulator at commit 0bf91ee, from
        a copy of the testbench described in the interface specification
-       (131 and 48 for that order, 53 of 64 verdicts through the macro)
+       (131 and 48 for that order, 53 of 64 verdicts through the macro). The
+       base RTL with that one lookup's wait forced gives 131 and 48 too.
    * - EB-4
      - Inserts of A, B, C and D, then hits on C, B and A, leave every age at
        0. A fifth insert replaces A, the latest hit, and keeps D, which never

@@ -565,9 +565,13 @@ three touches, so the way port allows one hit every two cycles a slice.
   offered), whose completion reaches the buffer after that of the fifth.
   From then on 53 of the 64 verdicts go through the buffer's macro, and none
   in the base revision. Revision B misses the specification's 80-cycle batch
-  and 16-cycle hit for such orders. The wait is the one that the
-  requirement asks for, and the reorder buffer and verify are top-level
-  logic, which the ECO may not change, so the miss stays.
+  and 16-cycle hit for such orders. The base revision behaves the same way
+  once one of its lookups waits. With the wait of that one lookup forced on
+  the base RTL, the batch takes 131 cycles with a worst hit of 48 as well,
+  so the cause lies in the top level and not in the slice's result credits.
+  The wait is the one that the requirement asks for, and the reorder buffer
+  and verify are top-level logic, which the ECO may not change, so the miss
+  stays.
 * In pairs (0, 0, 1, 1, 2, 2, 3, 3) revision B keeps 76 and 12. In blocks of
   16 a slice the batch takes 159 cycles with a worst hit of 19, and 152 with
   22 in the base revision, a miss of both.
@@ -580,7 +584,9 @@ bench group) on the RTL of revision B at commit 0bf91ee. The other orders
 were run in the simulator on the same commit, from a copy of the testbench
 in which the batch's lookup i takes entry 4 (i / 8) + s of its container,
 with s taken from the order instead of i mod 4, so that it falls in slice s.
-That copy is not kept in the repository. The pair of lookups 13 cycles
+The forced wait holds slice 0's ``ways_busy`` high for the one cycle before
+the edge at which the fourth lookup would be read. That copy is not kept in
+the repository. The pair of lookups 13 cycles
 apart was measured the same way at commit df51b62. The testbench of
 revision B is to measure these orders on its own.
 
