@@ -8,10 +8,10 @@ fpi_slice,core_area_um2,14276.7
 fpi_slice,die_area_um2,14332.7
 fpi_slice,excepted_endpoints,0
 fpi_slice,exceptions,2
-fpi_slice,hold_slack_ns,0.011011
+fpi_slice,hold_slack_ns,0.008727
 fpi_slice,period_ns,1
 fpi_slice,power_mw,52.8742
-fpi_slice,setup_slack_ns,0.022404
+fpi_slice,setup_slack_ns,0.04347
 fpi_slice,synth_cells,19802
 fpi_slice,timed_endpoints,24594
 fpi_slice,wire_length_um,229679
