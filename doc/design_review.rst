@@ -245,10 +245,11 @@ tests by their pytest name, and Murphi models by file.
        3,690 um2. The own check passed it, since it read 52% as a ceiling.
      - high
      - The outline is derived from the growth measured from synthesis to
-       the routed layout, 103.680 x 138.240 um, with the channels re-split
-       at global route (west 19.136 um, east 17.664 um). The check holds
+       the routed layout, 103.248 x 138.240 um, with the channels re-split
+       at global route (west 19.136 um, east 17.232 um). The check holds
        51% to 53%.
-     - ``runs/slice_outline.rst`` (51.49%, slice sign-off run 7), bad cases
+     - ``runs/slice_outline.rst`` and ``runs/signoff_closing.rst`` (51.96%,
+       slice sign-off run 9), bad cases
        ``tests/cases/utilization_high_slice.def`` and
        ``utilization_low_slice.def`` in ``make own-checks``
    * - LR-2

@@ -226,19 +226,21 @@ The width now comes from the growth that layout measured instead:
 * height: 138.24 um, set by the Bloom bank and way stacked at each edge with
   the pin band above them; the two rows under the port edge are cut, so the
   rows span 137.70 um,
-* cells and taps: 2,954 um2 of synthesized cells times 1.249, the growth from
-  synthesis to the routed layout of the first sign-off pass (3,690 um2),
-* width: (3,690 / 0.52 + 7,174) / 137.70 = 103.63 um, rounded to the 0.432 um
-  site step, 103.680 um,
-* die: 103.680 x 138.240 um = 14,332.7 um2, inside the specification's window
-  of 14,200 to 14,450 um2.
+* cells and taps: the synthesized cells times 1.249, the growth from
+  synthesis to the routed layout of the first sign-off pass (3,690 um2 of
+  cells and taps for 2,954 um2 synthesized),
+* width: (cells and taps / 0.52 + 7,174) / 137.70, rounded to the 0.432 um
+  site step.
 
-The routed slice holds 3,657 um2 of cells and taps, 51.49%
-(``runs/slice_outline.rst``). The script ``flow/slice/floorplan.tcl`` does the
-same arithmetic on the netlist it is given.
+For the RTL as closed (2,944 um2 synthesized, after the changes of LR-4) this
+gives 3,677 um2, a width of 103.248 um and a die of 103.248 x 138.240 um =
+14,273 um2, inside the specification's window of 14,200 to 14,450 um2. The
+routed slice holds 3,659.5 um2 of cells and taps, 51.96%
+(``runs/signoff_closing.rst``). The script ``flow/slice/floorplan.tcl`` does
+the same arithmetic on the netlist it is given.
 
-The top is 44.928 + 4 x 103.680 + 3 x 10.8 + 40.176 = 532.656 um wide (west
-strip, slices, channels, east strip) and 302.4 um high, 161,075 um2.
+The top is 44.928 + 4 x 103.248 + 3 x 10.8 + 40.176 = 530.928 um wide (west
+strip, slices, channels, east strip) and 302.4 um high, 160,553 um2.
 
 Top: 9 x 33.25 x 84 + 16.72 x 42 = 25,839 um2 of macros and about 50,100
 standard cells of its own. The first plan took the specification's estimate
@@ -504,7 +506,7 @@ so every macro faces its pin edge to the logic (R0 or MY). The Bloom banks
 and two ways stand along the west and east edges, the other two ways back to
 back in the middle, and the in-flight store near the north edge beside the
 in-flight table. The store's pin side faces a west channel of 19.136 um for
-its 512 data pins, and the east channel takes the remaining 17.664 um; three
+its 512 data pins, and the east channel takes the remaining 17.232 um; three
 splits were compared at global route (``runs/slice_outline.rst``). Room is left beside the bucket ways' write logic for a later change of
 up to 150 cells.
 
