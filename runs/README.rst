@@ -270,6 +270,42 @@ capacity or more).
      - 11687
      - 
      - `signoff_outline.rst`_
+   * - RVT root gate
+     - slice
+     - ad49d5f
+     - routed
+     - -3.1
+     - -3.1
+     - +11.1
+     - none
+     - 0
+     - 
+     - 51.87%
+     - `signoff_closing.rst`_
+   * - closing
+     - slice
+     - ad49d5f (layout 45720de)
+     - routed, GDS, sign-off run 9 (PASS)
+     - +43.5
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 3604
+     - 51.96%
+     - `signoff_closing.rst`_
+   * - closing
+     - top
+     - ad49d5f (layout 45720de)
+     - routed, GDS, sign-off run 6 (PASS)
+     - +54.0
+     - 0
+     - +4.8 (shift)
+     - none
+     - 0
+     - 11848
+     - 
+     - `signoff_closing.rst`_
 
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
@@ -280,3 +316,4 @@ capacity or more).
 .. _signoff_pass.rst: signoff_pass.rst
 .. _slice_outline.rst: slice_outline.rst
 .. _signoff_outline.rst: signoff_outline.rst
+.. _signoff_closing.rst: signoff_closing.rst
