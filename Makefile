@@ -8,12 +8,13 @@ export SIGNOFF_MODE ?= func
 all: slice-place top-place
 
 help:
-	@echo "targets: synth-slice, synth-top, slice-place, top-place, check-floorplan, own-checks, model, bench, signoff"
+	@echo "targets: synth-slice, synth-top, slice-place, top-place, check-floorplan, own-checks, model, bench, signoff, slice-eco, prove-slice-eco"
 
 -include tools/synth.mk
 -include tools/layout.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include tools/eco.mk
 
 # SIGN-OFF GROUPS THAT NEED ONLY SOURCES
 .PHONY: bench
