@@ -8,13 +8,14 @@ export SIGNOFF_MODE ?= func
 all: slice-place top-place
 
 help:
-	@echo "targets: synth-slice, synth-top, slice-place, top-place, check-floorplan, own-checks, unit-sizes, model, bench, signoff, eco, eco-bench, handoff"
+	@echo "targets: synth-slice, synth-top, slice-place, top-place, check-floorplan, own-checks, unit-sizes, model, bench, signoff, eco, eco-bench, slice-eco, prove-slice-eco, handoff"
 
 -include tools/synth.mk
 -include tools/layout.mk
 -include mk/model.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include tools/eco.mk
 
 # SIGN-OFF GROUPS THAT NEED ONLY SOURCES
 .PHONY: bench
