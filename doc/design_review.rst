@@ -351,7 +351,9 @@ tests by their pytest name, and Murphi models by file.
      - The layout ECO keeps every cell whose function is unchanged, adds
        only the gates in front of the points where the netlists differ, and
        counts added and moved cells before routing.
-     - the ECO run
+     - open: ``make slice-eco`` on fc6624d finds 329 changed endpoints and
+       adds 265 cells (271 removed), so the stage stops at its budget check
+       (``runs/eco_revb.rst``)
    * - EB-2
      - A hit read at R and an insert into its bucket due at R + 3. The plan
        read the insert at R + 4 and dropped the touch's write only behind an

@@ -306,6 +306,18 @@ capacity or more).
      - 11848
      - 
      - `signoff_closing.rst`_
+   * - revision B ECO
+     - slice
+     - 142813e (stage fc6624d)
+     - stopped at the budget check, 265 cells added
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `eco_revb.rst`_
 
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
@@ -317,3 +329,4 @@ capacity or more).
 .. _slice_outline.rst: slice_outline.rst
 .. _signoff_outline.rst: signoff_outline.rst
 .. _signoff_closing.rst: signoff_closing.rst
+.. _eco_revb.rst: eco_revb.rst
