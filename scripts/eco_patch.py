@@ -285,6 +285,7 @@ class Classes:
         self.leaves = {}
         self.parent = {}
         self.ties = {}
+        self.written = set()
         files = {}
         for netlist in netlists:
             files[netlist.tag] = os.path.join(work, f"{netlist.tag}.blif")
@@ -455,7 +456,9 @@ class Classes:
                 gates.append((None, f"cut{index}", [("A", f"old{index}"), ("B", target)], terms))
         self.write_blif(layout_file, layout, names, gates, old_names)
         eco_file = os.path.join(work, "eco_cut.blif")
-        self.write_blif(eco_file, eco)
+        if not os.path.exists(eco_file) or eco_file not in self.written:
+            self.write_blif(eco_file, eco)
+            self.written.add(eco_file)
         listing = os.path.join(work, "cut.txt")
         with open(os.path.join(work, "cut.log"), "w") as out:
             subprocess.call(["yosys-abc", "-c", f"dump_equiv -C 5000 {layout_file} {eco_file} {listing}"],
@@ -661,6 +664,7 @@ class Patch:
         self.reconnections = []
         self.unhooked = []
         self.redirected = []
+        self.building = set()
         self.new_flops = []
         self.pending_inputs = []
 
@@ -671,13 +675,14 @@ class Patch:
         return self.classes.key(self.routed, net)
 
     # CUTS
-    # Where one net of the layout, given a new function, mends a group of
-    # changed endpoints, that net is driven again and the logic behind the
-    # endpoints stays. The random patterns say, for each layout net that
-    # reaches changed endpoints, whether some value of it mends them all and
-    # what that value is where it matters. A net of the changed RTL with that
-    # value becomes the candidate, and the cuts are then proved.
-    def find_cuts(self, changed, tries=300, max_targets=4):
+    # Where one net of the layout, or two, given a new function, mend a group
+    # of changed endpoints, those nets are driven again and the logic behind
+    # the endpoints stays. The random patterns say, for each candidate, which
+    # values of it mend the endpoints behind it and what they must be where
+    # it matters. Nets of the changed RTL with those values become the
+    # candidates' targets, and the cuts are then proved.
+    def find_cuts(self, changed, tries=300, pair_tries=60, pair_limit=150, composed_tries=50, max_targets=3,
+                  max_proofs=24):
         simulator = self.simulator
         mask = simulator.mask
         layout_values = simulator.evaluate(self.routed)
@@ -690,13 +695,22 @@ class Patch:
         for key, net in routed_ends.items():
             end_pins.setdefault(net, []).append(key)
         changed_keys = [key for key, _, _ in changed]
+        changed_set = set(changed_keys)
         bit = {key: 1 << index for index, key in enumerate(changed_keys)}
 
         def value(net):
             found = layout_values.get(net)
             return found if found is not None else simulator.leaf(self.routed, net)
 
-        # Changed endpoints behind each net, as bits.
+        def eco_value(net):
+            found = eco_values.get(net)
+            return found if found is not None else simulator.leaf(self.eco, net)
+
+        # Endpoints behind each net, as bits, the changed ones first. Nets
+        # behind many changed endpoints and few others come first.
+        unchanged = [key for key in routed_ends if key not in changed_set]
+        bit.update({key: 1 << (len(changed_keys) + index) for index, key in enumerate(unchanged)})
+        changed_bits = (1 << len(changed_keys)) - 1
         reach = {}
         for gate in reversed(order):
             for net in gate.outputs.values():
@@ -706,112 +720,229 @@ class Patch:
                         for output in load.outputs.values():
                             bits |= reach.get(output, 0)
                 reach[net] = bits
-        candidates = sorted((net for net, bits in reach.items() if bin(bits).count("1") > 1
+        count = {net: bin(bits & changed_bits).count("1") for net, bits in reach.items()}
+        others = {net: bin(bits >> len(changed_keys)).count("1") for net, bits in reach.items()}
+        candidates = sorted((net for net in reach if count[net] > 1
                              and not BUFFER_CLASS.match(self.routed.driver[net][0].kind)),
-                            key=lambda n: (-bin(reach[n]).count("1"), n))[:tries]
+                            key=lambda n: (others[n] - count[n], -count[n], n))[:tries]
+        reach = {net: bits & changed_bits for net, bits in reach.items()}
 
-        eco_nets = sorted(n for n, (i, _) in self.eco.driver.items() if not is_leaf(i, self.macros)) + \
-            sorted(n for n, (i, _) in self.eco.driver.items() if is_register(i))
-        found = []
-        for net in candidates:
-            cone = []
-            stack = [net]
-            seen = {net}
+        # Nets of the changed RTL behind its changed endpoints.
+        eco_nets = set()
+        stack = [eco_ends[key] for key in changed_keys]
+        while stack:
+            net = stack.pop()
+            if net in eco_nets or net not in self.eco.driver:
+                continue
+            eco_nets.add(net)
+            instance, _ = self.eco.driver[net]
+            if not is_leaf(instance, self.macros):
+                stack.extend(instance.inputs.values())
+        eco_nets = sorted(eco_nets)
+
+        def matching(care, wanted):
+            found = [f for f in eco_nets if (eco_value(f) ^ wanted) & care == 0]
+            return sorted(found, key=lambda f: (self.new_logic(f), f))
+
+        def cone_of(nets):
+            gates = []
+            seen = set()
+            stack = list(nets)
             while stack:
                 for load, _ in self.routed.loads.get(stack.pop(), []):
                     if load.name in position and load.name not in seen:
                         seen.add(load.name)
-                        cone.append(load)
+                        gates.append(load)
                         stack.extend(load.outputs.values())
-            cone.sort(key=lambda g: position[g.name])
-            cone_nets = {net} | {out for gate in cone for out in gate.outputs.values()}
-            keys = [key for n in cone_nets for key in end_pins.get(n, [])]
-            oks = {}
-            for forced in (0, mask):
-                overlay = {net: forced}
+            gates.sort(key=lambda g: position[g.name])
+            cone_nets = set(nets) | {out for gate in gates for out in gate.outputs.values()}
+            keys = {key for n in cone_nets for key in end_pins.get(n, [])}
+            return gates, cone_nets, keys
+
+        # Endpoints right, pattern by pattern, for each choice of the forced
+        # values, the first net the lowest bit of the choice.
+        def outcomes(nets, gates, keys):
+            results = {key: [] for key in keys}
+            for choice in range(1 << len(nets)):
+                overlay = {net: mask if choice >> index & 1 else 0 for index, net in enumerate(nets)}
 
                 def forced_value(name):
                     return overlay[name] if name in overlay else value(name)
 
-                for gate in cone:
+                for gate in gates:
                     for pin, out in gate.outputs.items():
-                        overlay[out] = simulator.gate(gate, pin, forced_value)
+                        if out not in overlay or out not in nets:
+                            overlay[out] = simulator.gate(gate, pin, forced_value)
                 for key in keys:
-                    target = eco_values.get(eco_ends[key], simulator.leaf(self.eco, eco_ends[key]))
-                    oks.setdefault(key, []).append(mask ^ (overlay[routed_ends[key]] ^ target))
-            works = [mask, mask]
-            for key in keys:
-                if key in bit:
-                    works[0] &= oks[key][0]
-                    works[1] &= oks[key][1]
-            care = works[0] ^ works[1]
-            wanted = works[1] & care
-            if not care:
-                continue
+                    results[key].append(mask ^ (overlay[routed_ends[key]] ^ eco_value(eco_ends[key])))
+            return results
 
-            # Candidates of the changed RTL, scored by the endpoints that they
-            # mend on every pattern. Endpoints behind the net that a candidate
-            # does not mend are left to the steps after the cuts.
-            def claims(bits):
-                return {key for key in keys
-                        if ((mask ^ bits) & (mask ^ oks[key][0])) | (bits & (mask ^ oks[key][1])) == 0}
+        def claims(results, selections):
+            return {key for key, oks in results.items()
+                    if all(ok | ~selection & mask == mask for ok, selection in zip(oks, selections))}
 
-            old = value(net)
+        # What the given nets must be, pattern by pattern, for the changed
+        # endpoints that some choice mends on every pattern. Endpoints that
+        # want the nets differently fall into groups, each with its own care
+        # set and wanted values.
+        def wanted_groups(nets, results, limit=3):
+            needs = []
+            for key, oks in results.items():
+                if key not in changed_set:
+                    continue
+                anywhere = 0
+                for ok in oks:
+                    anywhere |= ok
+                if anywhere != mask:
+                    continue
+                need = []
+                for index in range(len(nets)):
+                    high = low = 0
+                    for choice, ok in enumerate(oks):
+                        if choice >> index & 1:
+                            high |= ok
+                        else:
+                            low |= ok
+                    need.append((high ^ low, high & ~low & mask))
+                needs.append(need)
+            needs.sort(key=lambda need: -sum(bin(care).count("1") for care, _ in need))
+            groups = []
+            for need in needs:
+                for group in groups:
+                    if all((wanted ^ bits) & care & group_care == 0
+                           for (care, bits), (group_care, wanted) in zip(need, group)):
+                        for index, (care, bits) in enumerate(need):
+                            group_care, wanted = group[index]
+                            group[index] = (group_care | care, wanted | bits)
+                        break
+                else:
+                    if len(groups) < limit:
+                        groups.append(list(need))
+            return [group for group in groups if all(care for care, _ in group)]
+
+        found = []
+        touched = {}
+        for rank, net in enumerate(candidates):
+            gates, cone_nets, keys = cone_of([net])
+            results = outcomes([net], gates, keys)
+            touched[net] = {key for key, (low, high) in results.items()
+                            if key in changed_set and (low ^ high) & ~(low & high) & mask}
             targets = []
-            for f in eco_nets:
-                bits = eco_values.get(f, 0)
-                if (bits ^ wanted) & care == 0:
-                    targets.append((Cut(net, f), claims(bits), self.new_logic(f)))
-            # The old value and one more net of the changed RTL into a new
-            # gate: AND where the old value is 0 wherever 0 is wanted, OR
-            # where it is 1 wherever 1 is wanted.
-            if not targets:
+            old = value(net)
+            for (care, wanted), in wanted_groups([net], results):
+                direct = matching(care, wanted)[:max_targets]
+                for f in direct:
+                    bits = eco_value(f)
+                    targets.append(([Cut(net, f)], claims(results, [mask ^ bits, bits]), self.new_logic(f)))
+                # The old value and one more net of the changed RTL into a new
+                # gate: AND where the old value is 0 wherever 0 is wanted, OR
+                # where it is 1 wherever 1 is wanted.
+                if direct or rank >= composed_tries:
+                    continue
                 for operation, fixed, free in (("and", care & ~old, care & old), ("or", care & old, care & ~old)):
                     if wanted & fixed != (fixed if operation == "or" else 0):
                         continue
                     for f in eco_nets:
-                        bits = eco_values.get(f, 0)
+                        bits = eco_value(f)
                         for inverted in (False, True):
                             other = mask ^ bits if inverted else bits
                             if (other ^ wanted) & free == 0:
                                 combined = old & other if operation == "and" else old | other
-                                targets.append((Cut(net, f, operation, inverted), claims(combined),
+                                targets.append(([Cut(net, f, operation, inverted)],
+                                                claims(results, [mask ^ combined, combined]),
                                                 self.new_logic(f) + 1 + inverted))
-            targets = [t for t in targets if len(t[1] & set(bit)) > 1]
-            if not targets:
-                continue
-            targets.sort(key=lambda c: (-len(c[1] & set(bit)), c[2], c[0].target, c[0].operation or "",
-                                        c[0].inverted))
-            found.append((net, targets, set(keys), cone_nets))
+            for cuts, claimed, cost in sorted(targets, key=lambda c: (-len(c[1] & changed_set), c[2]))[:max_targets]:
+                if len(claimed & changed_set) > 1:
+                    found.append((cuts, claimed, keys, cone_nets, cost))
+
+        # Pairs of nets that matter at mostly the same changed endpoints, such
+        # as the two bits of a select, which neither mends alone.
+        ranked = sorted(touched, key=lambda n: (-len(touched[n]), n))[:pair_tries]
+        pairs = []
+        for first_index, first in enumerate(ranked):
+            for second in ranked[first_index + 1:]:
+                shared = len(touched[first] & touched[second])
+                if shared > 1 and shared * 2 >= max(len(touched[first]), len(touched[second])):
+                    pairs.append((-shared, first, second))
+        for _, first, second in sorted(pairs)[:pair_limit]:
+            nets = [first, second]
+            gates, cone_nets, keys = cone_of(nets)
+            results = outcomes(nets, gates, keys)
+            for wanted in wanted_groups(nets, results):
+                options = [matching(care, bits)[:max_targets] for care, bits in wanted]
+                for first_target in options[0]:
+                    for second_target in options[1]:
+                        low, high = eco_value(first_target), eco_value(second_target)
+                        selections = [(mask ^ low) & (mask ^ high), low & (mask ^ high), (mask ^ low) & high,
+                                      low & high]
+                        claimed = claims(results, selections)
+                        if len(claimed & changed_set) > 1:
+                            found.append(([Cut(first, first_target), Cut(second, second_target)], claimed, keys,
+                                          cone_nets, self.new_logic(first_target) + self.new_logic(second_target)))
+
+        # A second set of patterns, with each cut net driven by its target,
+        # keeps only the endpoints that still come out right.
+        second = Simulator(simulator.functions, self.macros, simulator.width, seed=2)
+        second_layout = second.evaluate(self.routed)
+        second_eco = second.evaluate(self.eco)
+
+        def second_value(values, netlist, net):
+            found = values.get(net)
+            return found if found is not None else second.leaf(netlist, net)
+
+        def confirmed(cuts, claimed, gates):
+            overlay = {}
+            for cut in cuts:
+                bits = second_value(second_eco, self.eco, cut.target)
+                if cut.inverted:
+                    bits ^= second.mask
+                old = second_value(second_layout, self.routed, cut.net)
+                overlay[cut.net] = bits if cut.operation is None else old & bits if cut.operation == "and" else old | bits
+
+            def forced_value(name):
+                return overlay[name] if name in overlay else second_value(second_layout, self.routed, name)
+
+            for gate in gates:
+                for pin, out in gate.outputs.items():
+                    if out not in {cut.net for cut in cuts}:
+                        overlay[out] = second.gate(gate, pin, forced_value)
+            return {key for key in claimed if overlay.get(routed_ends[key], forced_value(routed_ends[key]))
+                    == second_value(second_eco, self.eco, eco_ends[key])}
+
+        checked = []
+        for cuts, claimed, keys, cone_nets, cost in found:
+            gates, _, _ = cone_of([cut.net for cut in cuts])
+            claimed = confirmed(cuts, claimed, gates)
+            if len(claimed & changed_set) > 1:
+                checked.append((cuts, claimed, keys, cone_nets, cost))
+        found = checked
 
         # Greedy choice by endpoints mended, cones apart. Each cut is proved
         # with the others already taken, and where the proof fails the next
-        # candidate of the changed RTL is tried.
+        # candidate is tried.
         chosen = []
         used = set()
         left = set(changed_keys)
-        for net, targets, keys, cone_nets in sorted(found, key=lambda c: (-len(c[1][0][1] & left), c[0])):
-            if cone_nets & used:
+        trials = 0
+        for cuts, claimed, keys, cone_nets, cost in sorted(found, key=lambda c: (-len(c[1] & changed_set), c[4],
+                                                                                   c[0][0].net)):
+            if cone_nets & used or len(claimed & left) < 2 or trials >= max_proofs:
                 continue
-            for cut, claimed, _ in targets[:max_targets]:
-                if len(claimed & left) < 2:
-                    continue
-                trial = chosen + [(cut, claimed, keys, cone_nets)]
-                wanted = set().union(*(c[1] for c in trial))
-                proved = self.classes.equal_with_cuts(self.routed, self.eco, [c[0] for c in trial], wanted,
-                                                      self.work)
-                if wanted <= proved:
-                    chosen = trial
-                    used |= cone_nets
-                    left -= claimed
-                    print(f"ECO cut: layout net {net} takes {cut.describe()}, "
-                          f"{len(claimed & set(changed_keys))} changed endpoints mended, "
-                          f"{len(keys - claimed)} behind it left")
-                    break
-        self.cuts = [c[0] for c in chosen]
+            trials += 1
+            trial = chosen + [(cuts, claimed, keys, cone_nets)]
+            wanted = set().union(*(c[1] for c in trial))
+            proved = self.classes.equal_with_cuts(self.routed, self.eco, [cut for c in trial for cut in c[0]], wanted,
+                                                  self.work)
+            if wanted <= proved:
+                chosen = trial
+                used |= cone_nets
+                left -= claimed
+                print(f"ECO cut: " + ", ".join(f"layout net {cut.net} takes {cut.describe()}" for cut in cuts)
+                      + f"; {len(claimed & changed_set)} changed endpoints mended, {len(keys - claimed)} behind left")
+        self.cuts = [cut for c in chosen for cut in c[0]]
         claimed = set()
         behind = set()
-        for cut, cut_claims, keys, cone_nets in chosen:
+        for _, cut_claims, keys, cone_nets in chosen:
             self.modified |= cone_nets
             claimed |= cut_claims
             behind |= keys
@@ -1067,11 +1198,26 @@ class Patch:
 
     # A layout net that every load wants changed is driven by a copy of the
     # changed RTL's gate, and its old driver is cut off.
+    # The new driver's inputs are found at once, while the net's own new
+    # value is not yet to be had, so that no loop can close through it.
     def drive_again(self, root, target):
         _, (eco_gate, eco_pin) = self.eco.source(target)
         _, (gate, pin) = self.routed.source(root)
         self.unhooked.append((gate.name, pin, root))
+        if eco_gate.name in self.new_cells:
+            if root in self.routed.output_set:
+                raise Unmapped(f"output port {root} would need a second driver")
+            copy = self.new_cells[eco_gate.name]["outputs"][eco_pin]
+            for load, load_pin in self.routed.loads.get(root, []):
+                self.reconnections.append((load.name, load_pin, copy))
+            return
+        self.building.add(root)
         self.new_cell(eco_gate, {eco_pin: root})
+        self.pending_inputs.remove(eco_gate.name)
+        name = self.new_cells[eco_gate.name]["name"]
+        for input_pin, eco_net in sorted(eco_gate.inputs.items()):
+            self.connections.append((name, input_pin, self.resolve(eco_net)))
+        self.building.discard(root)
 
     def move_load(self, load, target):
         instance, pin = load
@@ -1104,7 +1250,7 @@ class Patch:
 
     def existing(self, key):
         if key in self.carried:
-            return self.carried[key]
+            return self.carried[key] if self.carried[key] not in self.building else None
         candidates = [net for net in self.routed_by_class.get(key, [])
                       if self.routed.source(net)[0] not in self.modified and not self.is_clock_net(net)]
         ports = [net for net in candidates if net in self.routed.input_set]
@@ -1308,7 +1454,8 @@ def main():
     # every endpoint, the new registers' too.
     try:
         patched = apply_edits(routed, edits, masters)
-    except (ValueError, KeyError) as error:
+        Simulator(functions, macros).order(patched)
+    except (Unmapped, ValueError, KeyError) as error:
         print(f"ECO FAIL: the edits cannot be applied to the layout's netlist ({error})")
         return 1
     new_clocks = {(flop.name, "CLK") for flop in patch.new_flops}
