@@ -372,25 +372,50 @@ lassign [route_changes $base_nets] rerouted left
 
 # TIMING REPAIR ON EXTRACTED WIRES
 # Only where the change leaves a path short of the base flow's margins, so
-# that paths that routing alone closes get no cells.
+# that paths that routing alone closes get no cells. Base cells keep their
+# sizes in the first round. Where setup is still short, a second round may
+# size base cells on the failing paths too, and only those of them that
+# changed size are unlocked for legal placement.
 extract_for_timing $platform/rcx_patterns.rules
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "ECO worst slack after routing: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
-if {$setup_before < $setup_margin || $hold_before < $hold_margin} {
+for {set round 1} {$round <= 2} {incr round} {
+  set setup_now [sta::worst_slack -max]
+  if {$setup_now >= $setup_margin && [sta::worst_slack -min] >= $hold_margin} break
+  if {$round == 2} {
+    if {$setup_now >= 0} break
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $kept {
+      if {![regexp {^(SDF|DFF|fakeram|ICG|TAPCELL)} [[$inst getMaster] getName]]
+          && ![string match scan_en_tree_* [$inst getName]] && ![string match clk* [$inst getName]]} {
+        $inst setDoNotTouch 0
+      }
+    }
+  }
   set before [net_signatures]
   global_route -start_incremental
-  if {$setup_before < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}[eco_repair_timing_options]
+  if {$setup_now < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+      {*}[eco_repair_timing_options]
   }
   if {[sta::worst_slack -min] < $hold_margin} {
     unset_dont_use $hold_cells
     repair_timing -hold -hold_margin $hold_margin {*}[eco_repair_timing_options]
     set_dont_use $hold_cells
   }
+  foreach inst $locked {
+    set resized [expr {[[$inst getMaster] getName] ne [lindex [dict get $base_cells [$inst getName]] 1]}]
+    $inst setPlacementStatus [expr {$resized ? "PLACED" : "LOCKED"}]
+  }
   detailed_placement
   lassign [route_changes $before] again left
   incr rerouted $again
+  extract_for_timing $platform/rcx_patterns.rules
+  puts [format "ECO worst slack after repair round %d: setup %.1f ps, hold %.1f ps" $round \
+          [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
