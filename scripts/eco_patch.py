@@ -1399,6 +1399,7 @@ def main():
     parser.add_argument("--edits", required=True, help="edit list for the layout script")
     parser.add_argument("--work", required=True, help="folder for the equivalence run")
     parser.add_argument("--max-cells", type=int, default=150)
+    parser.add_argument("--leave-out-edit", type=int, help="bad case: the proof is run without this connection edit")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -1452,8 +1453,14 @@ def main():
     # PROOF
     # The layout's netlist with the edits must equal the changed RTL's at
     # every endpoint, the new registers' too.
+    proved_edits = edits
+    if arguments.leave_out_edit is not None:
+        wiring = [index for index, edit in enumerate(edits) if edit[0] in ("connect", "reconnect")]
+        left_out = edits[wiring[arguments.leave_out_edit]]
+        proved_edits = [edit for edit in edits if edit is not left_out]
+        print(f"ECO bad case: edit {' '.join(left_out)} left out")
     try:
-        patched = apply_edits(routed, edits, masters)
+        patched = apply_edits(routed, proved_edits, masters)
         Simulator(functions, macros).order(patched)
     except (Unmapped, ValueError, KeyError) as error:
         print(f"ECO FAIL: the edits cannot be applied to the layout's netlist ({error})")
