@@ -13,7 +13,7 @@ PNR_ENV_slice_eco = FLOW_DIR=$(CURDIR)/flow LAYOUT_HOOKS=$(LAYOUT_HOOKS) ECO_HOO
   LEVEL=slice BUILD_DIR=$(ECO_SLICE_DIR) \
   THREADS=$(PNR_THREADS) SDC_FILE=$(SLICE_SDC)
 
-.PHONY: slice-eco prove-slice-eco prove-slice-eco-bad check-scan-eco
+.PHONY: slice-eco prove-slice-eco prove-slice-eco-bad eco-patch-bad check-scan-eco
 
 $(ECO_SLICE_DIR):
 	mkdir -p $@
@@ -94,6 +94,19 @@ prove-slice-eco-bad: $(ECO_SLICE_DIR)/10_route.odb
 	  1|2) echo "PASS prove-slice-eco-bad: the swapped netlist was refused ($$status)" ;; \
 	  *) echo "FAIL prove-slice-eco-bad: the equivalence check ended with $$status"; exit 1 ;; \
 	esac
+
+# PROOF OF THE EDITS
+# The patch script proves its edited netlist before it writes the edit list.
+# The bad case leaves one edit out, and the script must refuse it.
+eco-patch-bad: $(SYN_DIR)/fpi_slice/synth.v $(ECO_SYN_DIR)/synth.v $(PNR_DIR)/slice/10_route.odb scripts/eco_patch.py \
+    | $(ECO_SLICE_DIR)
+	@if $(PYTHON) scripts/eco_patch.py --base $(SYN_DIR)/fpi_slice/synth.v --eco $(ECO_SYN_DIR)/synth.v \
+	  --layout $(PNR_DIR)/slice/final.v --platform $(ECO_PLATFORM) --edits $(ECO_SLICE_DIR)/eco_edits_bad.tcl \
+	  --work $(ECO_SLICE_DIR)/patch_bad --leave-out-edit 0 > $(ECO_SLICE_DIR)/eco_patch_bad.log 2>&1; then \
+	  echo "FAIL eco-patch-bad: the edits with one left out were accepted"; exit 1; fi
+	@grep -q "not proved equal" $(ECO_SLICE_DIR)/eco_patch_bad.log \
+	  || { tail -5 $(ECO_SLICE_DIR)/eco_patch_bad.log; echo "FAIL eco-patch-bad: refused for another reason"; exit 1; }
+	@echo "PASS eco-patch-bad: $$(grep -m1 "left out" $(ECO_SLICE_DIR)/eco_patch_bad.log)"
 
 # SCAN SHIFT
 check-scan-eco: $(ECO_SLICE_DIR)/10_route.odb
