@@ -24,6 +24,18 @@ most of it in the patch script) stopped there:
    ECO new register u_buckets.u_write.touch_q$_DFF_P_, clocked like u_bloom.clear_pending_q$_DFF_P_
    ECO FAIL: 265 cells added, more than 150
 
+The patch script was then taught to cut at the bits of a select and to
+check each cut on a second set of patterns (merged in 09db298). The run on
+09db298 on the same base found the same 329 endpoints and the same 265
+cells added, in 1.2 minutes. On a development base with the replay barrier
+still in the RTL (19,809 cells, the patch on that RTL giving 19,928) the
+same script found 107 changed endpoints and 24 beyond its cuts, and the
+stage passed: 105 cells added, 14 removed, none moved, 11 resized, the
+edited netlist proved equal to the changed RTL's at all 12,306 endpoints,
+setup +16.1 ps after two repair rounds and hold +10.5 ps, 0 router markers.
+That base is not the released one, so those figures only show that the
+stage can close where synthesis keeps the structure.
+
 The change itself is about 25 cells, but synthesis of the patched RTL
 restructures the logic round the way select and the S0 arbitration, so the
 script finds 329 endpoints whose cones differ and rebuilds them. A first
