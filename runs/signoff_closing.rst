@@ -117,3 +117,11 @@ help puts hold inside a block 4 to 6 ps worse flat than alone, which is what
 we see. The skew across both levels at SS is 96.5 ps of the 100 allowed,
 from the top's own sinks against the slices' 258 ps. Neither was worked on
 further here.
+
+Clean checkout: ``make PNR_THREADS=8 signoff`` on a fresh clone of 0749741
+rebuilt both levels from synthesis and gave the same verdicts
+(``SIGNOFF PASS fpi_slice: 29 passed``, ``SIGNOFF PASS fpi_top: 30
+passed``) and the same own-check figures as above, in about 70 minutes on a
+loaded machine. The release bars (``signoff run --release``) passed on both
+configurations on the working layouts. The run's revision B part stops in
+the ECO stage (``eco_revb.rst``).
