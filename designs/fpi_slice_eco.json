@@ -51,10 +51,12 @@
       "build/eco/rtl/fpi_top.sv",
       "build/eco/tb/fpi_tb_pkg.sv",
       "build/eco/tb/fpi_tb_rules.sv",
+      "build/eco/tb/fpi_tb_ways.sv",
       "build/eco/tb/fpi_tb_hash_driver.sv",
       "build/eco/tb/fpi_tb_axi_memory.sv",
       "build/eco/tb/fpi_tb_ring_master.sv",
       "build/eco/tb/fpi_tb_scoreboard.sv",
+      "build/eco/tb/fpi_tb_touch.sv",
       "build/eco/tb/fpi_tb.sv"
     ],
     "inc": [],
@@ -71,7 +73,8 @@
       "+test=reset_sweep",
       "+test=ring",
       "+test=bloom_clear",
-      "+test=axi_errors"
+      "+test=axi_errors",
+      "+test=touch"
     ]
   },
   "spec": "doc/interface.rst",
