@@ -21,3 +21,18 @@ $(ECO_DIR)/patched: $(ECO_PATCHES) $(ECO_SOURCES)
 eco-bench: eco
 	signoff run signoff/fpi_slice_eco.toml --only lock,design,bench
 	signoff run signoff/fpi_top_eco.toml --only lock,design,bench
+
+# BUCKET WAY RULES OF REVISION B
+# Revision B's runs with the way monitors bound into the 16 bucket way macros of
+# the patched copy, which check every read and write at the macro pins and the
+# touch cases' outcomes there. The bad case keeps the age of a touched way.
+WAYS_ARGUMENTS = --design design_eco.json --monitor $(ECO_DIR)/tb/fpi_tb_way_monitor.sv \
+  $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)"
+
+.PHONY: eco-check-ways eco-check-ways-bad
+eco-check-ways: eco
+	$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) --work $(CHECKS_DIR)/ways/rtl
+
+eco-check-ways-bad: eco
+	$(call expect_failure,$(CHECKS_DIR)/ways_bad.log,$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) \
+	  --run +test=touch --break-case tests/cases/ways_touch_age_kept.json --work $(CHECKS_DIR)/ways/bad,faults at the way pins)
