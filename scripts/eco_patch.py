@@ -550,14 +550,26 @@ class Classes:
 # SIMULATION
 # Random words on the leaves, the same for every netlist, and each gate's
 # sum of products on them, all patterns at once.
+# A quarter of the patterns give the same value to every register bit of one
+# index, and another quarter the same value to every bit of one register
+# word, so that compares of one register's bits with another's, which random
+# words almost never make equal, come out true there too.
+BIT_INDEX = re.compile(r"\\\[(\d+)\\\]\$")
+
+
 class Simulator:
-    def __init__(self, functions, macros, width=2048, seed=1):
+    def __init__(self, functions, macros, width=2048, seed=1, aligned=True):
         self.functions = functions
         self.macros = macros
         self.width = width
         self.mask = (1 << width) - 1
+        self.seed = seed
         self.random = random.Random(seed)
         self.leaf_values = {}
+        self.index_values = {}
+        self.aligned = self.mask ^ (self.mask >> (width // 4)) if aligned else 0
+        self.uniform_words = (self.mask >> (width // 4)) ^ (self.mask >> (width // 2)) if aligned else 0
+        self.word_values = {}
         self.orders = {}
 
     def order(self, netlist):
@@ -598,7 +610,18 @@ class Simulator:
             instance, pin = netlist.driver[net]
             key = (instance.name, pin)
         if key not in self.leaf_values:
-            self.leaf_values[key] = self.random.getrandbits(self.width)
+            bits = self.random.getrandbits(self.width)
+            match = BIT_INDEX.search(key[0]) if key[0] not in ("port", "undriven") else None
+            if match and is_register(netlist.driver[net][0]):
+                index = int(match.group(1))
+                if index not in self.index_values:
+                    self.index_values[index] = random.Random(self.seed * 1000003 + index).getrandbits(self.width)
+                word = key[0][:match.start()] + key[0][match.end() - 1:]
+                if word not in self.word_values:
+                    self.word_values[word] = self.random.getrandbits(self.width)
+                bits = (bits & ~(self.aligned | self.uniform_words) | self.index_values[index] & self.aligned
+                        | self.word_values[word] & self.uniform_words)
+            self.leaf_values[key] = bits
         return self.leaf_values[key]
 
     def gate(self, instance, pin, value):
@@ -682,7 +705,7 @@ class Patch:
     # it matters. Nets of the changed RTL with those values become the
     # candidates' targets, and the cuts are then proved.
     def find_cuts(self, changed, tries=300, pair_tries=60, pair_limit=150, composed_tries=50, max_targets=3,
-                  max_proofs=24):
+                  max_proofs=160):
         simulator = self.simulator
         mask = simulator.mask
         layout_values = simulator.evaluate(self.routed)
@@ -722,9 +745,14 @@ class Patch:
                 reach[net] = bits
         count = {net: bin(bits & changed_bits).count("1") for net, bits in reach.items()}
         others = {net: bin(bits >> len(changed_keys)).count("1") for net, bits in reach.items()}
-        candidates = sorted((net for net in reach if count[net] > 1
-                             and not BUFFER_CLASS.match(self.routed.driver[net][0].kind)),
-                            key=lambda n: (others[n] - count[n], -count[n], n))[:tries]
+        # Nets behind the most changed endpoints join them, however many
+        # others they reach, since a select of a whole stage reaches many.
+        eligible = [net for net in reach if count[net] > 1
+                    and not BUFFER_CLASS.match(self.routed.driver[net][0].kind)]
+        candidates = sorted(eligible, key=lambda n: (others[n] - count[n], -count[n], n))[:tries]
+        chosen_candidates = set(candidates)
+        candidates += [net for net in sorted(eligible, key=lambda n: (-count[n], others[n], n))[:tries // 3]
+                       if net not in chosen_candidates]
         reach = {net: bits & changed_bits for net, bits in reach.items()}
 
         # Nets of the changed RTL behind its changed endpoints.
@@ -882,7 +910,9 @@ class Patch:
 
         # A second set of patterns, with each cut net driven by its target,
         # keeps only the endpoints that still come out right.
-        second = Simulator(simulator.functions, self.macros, simulator.width, seed=2)
+        # Plain random words here, so that a cut that only the aligned
+        # patterns let through is dropped before its proof.
+        second = Simulator(simulator.functions, self.macros, simulator.width, seed=2, aligned=False)
         second_layout = second.evaluate(self.routed)
         second_eco = second.evaluate(self.eco)
 
