@@ -112,3 +112,8 @@ eco-patch-bad: $(SYN_DIR)/fpi_slice/synth.v $(ECO_SYN_DIR)/synth.v $(PNR_DIR)/sl
 check-scan-eco: $(ECO_SLICE_DIR)/10_route.odb
 	$(PYTHON) scripts/check_scan.py --netlist $(ECO_SLICE_DIR)/final.v --top fpi_slice --chains 4 \
 	  $(SCAN_ARGUMENTS) --work $(CHECKS_DIR)/scan_slice_eco
+
+# PICTURE
+# The routed ECO slice, with the ECO's new cells marked in blue.
+$(ECO_SLICE_DIR)/eco_map.png: $(ECO_SLICE_DIR)/10_route.odb flow/layout_map.py
+	$(PYTHON) flow/layout_map.py --def $(ECO_SLICE_DIR)/final.def --pixels 600 --highlight eco_gate_ --output $@

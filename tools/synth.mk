@@ -58,12 +58,7 @@ prove-slice: $(SYN_DIR)/fpi_slice/synth.v
 	bash tools/eqcheck.sh fpi_slice $(SLICE_LAST_NETLIST) $(SYN_DIR)/fpi_slice/stages $(SYN_DIR)/eqcheck/fpi_slice $(SLICE_RTL)
 
 # REVISION B
-# The slice from the patched copy, with the same script and constraints
-ECO_SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpi_slice_eco.json"))["files"]))')
+# The slice from the patched copy is synthesized by the ECO's rules (tools/eco.mk),
+# with the same script and constraints; this is the name it goes by.
 .PHONY: synth-slice-eco
-synth-slice-eco: $(BUILD)/eco/syn/fpi_slice/synth.v
-
-$(BUILD)/eco/syn/fpi_slice/synth.v: $(BUILD)/eco/patched tools/synth.tcl constraints/fpi_slice.sdc
-	@mkdir -p $(@D)
-	SYN_THREADS=$(SYN_THREADS) gatesyn tools/synth.tcl fpi_slice $(@D) constraints/fpi_slice.sdc $(ECO_SLICE_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(check_constraints)
+synth-slice-eco: $(BUILD)/syn/fpi_slice_eco/synth.v
