@@ -10,6 +10,7 @@ import zlib
 CORE = (40, 40, 40)
 MACRO = (150, 200, 120)
 BLOCK = (230, 150, 160)
+MARKED = (30, 90, 255)
 PIN = (220, 30, 90)
 HOT = [(255, 230, 0), (255, 150, 0), (255, 60, 0), (200, 0, 0)]
 BIN = 2.0                                  # microns of a density bin
@@ -38,12 +39,12 @@ def read_def(path, sizes):
     die = [int(value) / units for value in corners]
     components = re.search(r"\nCOMPONENTS.*?\nEND COMPONENTS", text, re.DOTALL).group(0)
     cells = []
-    for master, x, y, orient in re.findall(
-            r"-\s+\S+\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components):
+    for name, master, x, y, orient in re.findall(
+            r"-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", components):
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
-        cells.append((master, int(x) / units, int(y) / units, width, height))
+        cells.append((master, int(x) / units, int(y) / units, width, height, name))
     pins = []
     section = re.search(r"\nPINS.*?\nEND PINS", text, re.DOTALL)
     if section:
@@ -86,6 +87,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--congestion")
     parser.add_argument("--pixels", type=int, default=500)
+    parser.add_argument("--highlight", help="cells whose names start so are drawn in a colour of their own")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -111,7 +113,7 @@ def main():
     # Standard cells are drawn as the share of each bin that they cover.
     columns = int((die[2] - die[0]) / BIN) + 1
     density = [[0.0] * columns for _ in range(int((die[3] - die[1]) / BIN) + 1)]
-    for master, x, y, cell_width, cell_height in cells:
+    for master, x, y, cell_width, cell_height, _name in cells:
         if cell_height <= 0.27 and cell_width < 10:
             density[int((y - die[1]) / BIN)][int((x - die[0]) / BIN)] += cell_width * cell_height / (BIN * BIN)
     for row_index, row in enumerate(density):
@@ -123,7 +125,7 @@ def main():
                 paint((x, y, x + BIN, y + BIN), (level, level, level))
 
     # MACROS, CONGESTION AND PINS
-    for master, x, y, cell_width, cell_height in cells:
+    for master, x, y, cell_width, cell_height, _name in cells:
         if cell_height > 0.27 or cell_width >= 10:
             paint((x, y, x + cell_width, y + cell_height), BLOCK if master == "fpi_slice" else MACRO)
     hot = read_congestion(arguments.congestion) if arguments.congestion else []
@@ -132,6 +134,12 @@ def main():
     mark = 1.5 / scale
     for x, y in pins:
         paint((x - mark, y - mark, x + mark, y + mark), PIN)
+    if arguments.highlight:
+        marked = [cell for cell in cells if cell[5].startswith(arguments.highlight)]
+        for _master, x, y, cell_width, cell_height, _name in marked:
+            centre_x, centre_y = x + cell_width / 2, y + cell_height / 2
+            paint((centre_x - mark, centre_y - mark, centre_x + mark, centre_y + mark), MARKED)
+        print(f"{len(marked)} cells marked")
     write_png(arguments.output, pixels, width, height)
     if arguments.congestion:
         worst = max((ratio for _box, ratio in hot), default=0.0)

@@ -203,5 +203,5 @@ own-checks-revb:
 	@ln -sfn ../pnr/slice_eco $(REVB_LAYOUT_DIR)/slice
 	@ln -sfn ../pnr/top_eco $(REVB_LAYOUT_DIR)/top
 	@$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
-	  SLICE_SYNTH_NETLIST=$(BUILD)/eco/syn/fpi_slice/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
+	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
 	  OWN_CHECKS="$(filter-out check-gating,$(OWN_CHECKS))"

@@ -2,7 +2,7 @@ include = "signoff/fpi_slice.limits.toml"
 design = "designs/fpi_slice_eco.json"
 
 [files]
-synth = "build/eco/syn/fpi_slice/synth.v"
+synth = "build/syn/fpi_slice_eco/synth.v"
 def = "build/pnr/slice_eco/final.def"
 gds = "build/pnr/slice_eco/final.gds"
 
