@@ -176,7 +176,13 @@ set area_before [cell_area]
 repair_timing -setup -setup_margin $setup_margin
 set cells_setup [llength [$block getInsts]]
 unset_dont_use $hold_cells
+if {[info exists port_hold_margin]} {
+  port_hold_delays $port_hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_hold_margin]} {
+  port_hold_delays 0
+}
 set_dont_use $hold_cells
 set cells_hold [llength [$block getInsts]]
 set area_hold [cell_area]

@@ -105,7 +105,13 @@ global_route -start_incremental
 repair_design {*}[repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
+if {[info exists port_hold_margin]} {
+  port_hold_delays $port_hold_margin
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists port_hold_margin]} {
+  port_hold_delays 0
+}
 set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental

@@ -77,6 +77,16 @@ set clock_max_slew 60              ;# ps
 set clock_cluster_size 32
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 5                  ;# ps
+# The hash engine's and the fabric's inputs get more. Their budgets count from
+# the mean clock arrival of the registers that the top sees, but flat timing
+# of both levels counts the slices' registers too, and the register nearest
+# that mean can be a few ps earlier: the fp_hash inputs had 0.8 ps of flat
+# hold at the base revision's layout, and -0.1 ps beside the ECO slice.
+set port_hold_margin 5             ;# ps, on top of hold_margin, in the flow only
+proc port_hold_delays {margin} {
+  # The top SDC's own port groups and reference, read from its variables
+  set_input_delay {*}$::clk_outside -min [expr {-$margin}] [concat $::west_inputs $::fabric_inputs]
+}
 
 # RESET PINS
 # First stages that the reset pins reach directly in scan shift
