@@ -86,6 +86,10 @@ for cell in written.each_cell():
         else:
             print(f"GDS error: {cell.name} has no layout")
             errors += 1
-written.write(out_file)
+# No time stamps, so that the same layout always gives the same file, which
+# the sign-off's level check pairs with the run that judged it.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+written.write(out_file, options)
 print(f"GDS wrote {out_file}, {written.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

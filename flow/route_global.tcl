@@ -30,28 +30,32 @@ proc is_buffer_cell {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
-set bare {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} continue
-  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
-  if {[llength $cells] == 0} continue
-  if {[$bterm getIoType] eq "INPUT"} {
-    set buffered [expr {[llength $cells] == 1 && [is_buffer_cell [lindex $cells 0]]}]
-  } else {
-    set buffered 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [is_buffer_cell [$iterm getInst]]} {
-        set buffered 1
+proc buffer_bare_ports {block} {
+  global port_buffer
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 0} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffered [expr {[llength $cells] == 1 && [is_buffer_cell [lindex $cells 0]]}]
+    } else {
+      set buffered 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [is_buffer_cell [$iterm getInst]]} {
+          set buffered 1
+        }
       }
     }
+    if {!$buffered} {
+      lappend bare [$bterm getName]
+      insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
+    }
   }
-  if {!$buffered} {
-    lappend bare [$bterm getName]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net
-  }
+  puts "PORTS [llength $bare] ports buffered again: [lrange $bare 0 9]"
 }
-puts "PORTS [llength $bare] ports buffered again: [lrange $bare 0 9]"
+buffer_bare_ports $block
 detailed_placement
 
 # RESET PINS IN SCAN SHIFT
@@ -113,6 +117,8 @@ if {[info exists port_hold_margin]} {
   port_hold_delays 0
 }
 set_dont_use $hold_cells
+# The repair above can move a port's loads ahead of its buffer again.
+buffer_bare_ports $block
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
