@@ -190,6 +190,21 @@ unit-sizes-bad:
 	$(call expect_failure,$(CHECKS_DIR)/unit_sizes_cut.log,$(UNIT_SIZE_CASE) --netlist tests/cases/unit_sizes_cut.v,cannot read the netlist)
 	$(call expect_failure,$(CHECKS_DIR)/unit_sizes_twice.log,$(UNIT_SIZE_CASE) --netlist tests/cases/unit_sizes_twice.v,the units add up to 3 cells)
 
+# FROZEN TOP OF REVISION B
+# Revision B's top must be the base top byte for byte. The bad case moves one
+# cell of a copy.
+FROZEN_TOP_ARGUMENTS = --base $(BUILD)/pnr/top/final.def $(BUILD)/pnr/top/final.v
+.PHONY: check-frozen-top check-frozen-top-bad
+check-frozen-top:
+	$(PYTHON) scripts/check_frozen_top.py $(FROZEN_TOP_ARGUMENTS) \
+	  --revision $(BUILD)/pnr/top_eco/final.def $(BUILD)/pnr/top_eco/final.v
+
+check-frozen-top-bad:
+	@mkdir -p $(CHECKS_DIR)
+	sed -E '0,/\+ PLACED \( [0-9]+ /s//+ PLACED ( 1000 /' $(BUILD)/pnr/top/final.def > $(CHECKS_DIR)/frozen_top_moved.def
+	$(call expect_failure,$(CHECKS_DIR)/frozen_top_bad.log,$(PYTHON) scripts/check_frozen_top.py $(FROZEN_TOP_ARGUMENTS) \
+	  --revision $(CHECKS_DIR)/frozen_top_moved.def $(BUILD)/pnr/top/final.v,1 moved or changed)
+
 # REVISION B
 # The same checks on revision B's layouts: the ECO slice, and the top's frozen
 # database taken with it, with the ECO's synthesized slice for the reset
@@ -202,6 +217,9 @@ own-checks-revb:
 	@mkdir -p $(REVB_LAYOUT_DIR)
 	@ln -sfn ../pnr/slice_eco $(REVB_LAYOUT_DIR)/slice
 	@ln -sfn ../pnr/top_eco $(REVB_LAYOUT_DIR)/top
-	@$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
 	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
-	  OWN_CHECKS="$(filter-out check-gating,$(OWN_CHECKS))"
+	  OWN_CHECKS="$(filter-out check-gating,$(OWN_CHECKS))" || status=1; \
+	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
+	exit $$status
