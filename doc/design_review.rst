@@ -351,9 +351,13 @@ tests by their pytest name, and Murphi models by file.
      - The layout ECO keeps every cell whose function is unchanged, adds
        only the gates in front of the points where the netlists differ, and
        counts added and moved cells before routing.
-     - open: ``make slice-eco`` on fc6624d finds 329 changed endpoints and
-       adds 265 cells (271 removed), so the stage stops at its budget check
-       (``runs/eco_revb.rst``)
+     - ``make slice-eco`` and ``make prove-slice-eco`` on fca1f7e: 89
+       changed endpoints, 92 cells added, 31 removed, 5 moved, proved equal
+       to the changed RTL; sign-off's frozen and goals checks of
+       ``signoff/fpi_slice_eco.toml`` pass (``runs/eco_revb.rst``). The
+       first form of the RTL change gave 329 endpoints and 265 cells on
+       fc6624d; the change is now written so that the logic it does not
+       change keeps the base's form (``doc/eco.rst``, "Form of the change")
    * - EB-2
      - A hit read at R and an insert into its bucket due at R + 3. The plan
        read the insert at R + 4 and dropped the touch's write only behind an

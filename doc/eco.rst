@@ -28,17 +28,21 @@ alone.
      - Change
    * - ``fpi_slice_pipe``
      - new output ``ways_s2_probe``: an allocating lookup at S2 whose Bloom
-       test is positive (one gate). New input ``ways_yield``: an insert is
-       also taken at S0 while ``ways_busy`` is high, if the write due is a
-       touch of the insert's bucket (``insert_wins``).
+       test is positive (one gate). New input ``ways_yield``. The three
+       S0 terms that waited on ``!ways_busy`` (lookup, insert, clear) now
+       wait on ``ways_free``, which is ``!ways_busy`` or, in a touch's write
+       cycle, ``ways_yield`` with an insert at the head of its queue and no
+       re-entry. The insert is then taken ahead of a clear and a lookup
+       (only a ready replay comes first, as in the base), so no lookup or
+       clear meets the touch.
    * - ``fpi_slice``
      - connects ``ways_s2_probe``, ``ways_yield`` and the insert queue's
        head bucket to the bucket table
    * - ``fpi_bucket_table``
-     - ``touch`` is ``s2_probe`` and ``s2_hit``. The way select becomes the
-       chosen way for everything but a clear, since the chosen way is the
-       hit way whenever the signature is in the bucket. The insert's bucket
-       goes to the write module, and ``ways_yield`` comes back from it.
+     - ``touch_ways`` is ``s2_probe`` with each bit of the one-hot first
+       hit (``first_hit``), which is the hit way. The way select of inserts
+       and clears is the base's. The insert's bucket goes to the write
+       module, and ``ways_yield`` comes back from it.
    * - ``fpi_bucket_write``
      - the touch case in the S2 word and enable logic, the register
        ``touch_q``, the compare of ``write_bucket`` with the insert's bucket
@@ -90,9 +94,30 @@ are rules TB-1, TB-3, TB-4 and TB-7 of the interface specification.
 The stall enters the pipeline where the base revision already stops S0 for
 an insert's write. ``ways_busy`` (the write module's ``writing``, unchanged)
 holds back lookups, inserts and clears in ``fpi_slice_pipe``, so a touch
-stalls them, and only the insert's term gains ``insert_wins``. Replays and
-releases do not read the ways and are not held. The hit's own verdict
-continues from S3 as before.
+stalls them, and only the yield to an insert of the touched bucket lets S0
+read in the touch's write cycle. In that cycle the S0 bucket select gives
+the insert's bucket, which is ``write_bucket``, and the address select
+still gives ``write_bucket`` because ``writing`` is high, so the macros see
+the same address either way. Replays and releases do not read the ways and
+are not held. The hit's own verdict continues from S3 as before.
+
+Form of the change
+~~~~~~~~~~~~~~~~~~
+
+The change is written so that the logic that does not change keeps the
+base's form. A first form (commit 0bf91ee) behaved the same at every port
+and way pin, but took the touch's way from a way select rewritten for all
+operations and added a separate term to the insert's S0 choice. Both differ
+from the base in states that the pipeline never reaches (an insert with a
+clear, a clear chosen in a touch's cycle), so synthesis rebuilt the way
+select and the S0 choice, and the ECO found 329 changed endpoints and would
+have added 265 cells. The form above keeps the base's way select and
+changes the S0 choice in one term shared by the three readers. Its changed
+endpoints are the 89 that the touch must reach: the 16 age bits of the new
+words, the 4 way enables, the 4 macros' ``we`` and ``ce``, the S1 insert
+flag and the 56 bits of the S1 hash that take the insert's bucket and
+signature, the insert queue's read and count, and the new ``touch_q``.
+Both forms pass the same bench.
 
 The assertions of the write module gain two: a touch never comes with an
 insert or a clear, and a read while a write is due happens only when the
@@ -103,7 +128,7 @@ in the age bits of the four new words and in the enables. The limit for the
 ECO is 150 cells added and 300 moved.
 
 Synthesis of the whole slice with the project's script and constraints
-(``make synth-slice`` and ``make synth-slice-eco`` at commit 0bf91ee, four
+(``make synth-slice`` and ``make synth-slice-eco`` at commit fca1f7e, four
 threads) gives:
 
 .. list-table::
@@ -118,48 +143,17 @@ threads) gives:
      - 19,777
      - 5,542
      - 9,965.5
-     - 0.3
+     - 0
    * - revision B
-     - 19,802
+     - 19,792
      - 5,543
-     - 9,966.0
-     - 0.4
+     - 9,967.1
+     - 6
 
-The difference, 25 cells and one register, is that of two separate
+The difference, 15 cells and one register, is that of two separate
 syntheses and includes whatever the second one restructured. The ECO's own
 count is taken in the routed database and is the one held to the limit.
-The latest path of both runs from ``far_q`` to ``write_words``.
-
-The bucket compare lies on the S0 choice, which reaches the macros' enables
-and the S1 registers. We timed the paths that end there on the synthesized
-netlists, with wires estimated from the area (slack in ps, slow corner):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Endpoint
-     - Base
-     - Revision B
-     - Start of the revision B path
-   * - way macros' ``we``
-     - 553
-     - 76
-     - ``insert_read`` of the slice input
-   * - way macros' ``ce``
-     - 109
-     - 71
-     - ``insert_read`` of the slice input
-   * - way macros' address
-     - 74
-     - 52
-     - ``clear_q`` of the in-flight table
-   * - S1 registers of the pipe
-     - 110
-     - 32
-     - ``insert_read`` of the slice input
-
-Every path meets 1 ns, but the one into the S1 hash register has lost 78
-ps, so the layout ECO must watch it along with the S2 forward path.
+The first form of the change gave 19,802 cells at commit 0bf91ee.
 
 Build
 -----
@@ -186,6 +180,19 @@ Macros, pins, the power grid, the clock tree and the top logic are frozen,
 at most 150 cells are added and 300 moved, and the one slice database serves
 all four instances. The ECO netlist is proved equivalent to the patched RTL
 and signed off with the revision's own configuration.
+
+The stage keeps every layout net whose function the changed RTL still
+needs. Where a group of changed endpoints sits behind one or two layout
+nets, those nets are driven again (a cut) and the logic behind them stays;
+only the endpoints beyond the cuts take copies of the changed RTL's gates.
+Candidate cuts are found on random patterns, of which a quarter align the
+bits of one index across registers and a quarter make each register word
+uniform, so that register compares come out true, then confirmed on plain
+random patterns and proved. The edited netlist is proved equal to the
+changed RTL's before anything is placed. On fca1f7e the ECO adds 92 cells,
+removes 31 and moves 5; the new cells lie between the middle ways rather
+than in the rooms beside their pin edges, since the placer puts them next to
+the compare logic they read (``runs/eco_revb.rst``).
 
 Verification
 ------------
@@ -224,6 +231,6 @@ Verification
   ones of 120 accesses over two buckets, with 143 drops in all. A copy of
   the write module that never drops failed the comparison.
 
-Not done yet: the testbench of revision B, mutants and coverage on revision
-B, the layout ECO with its equivalence proof and sign-off, and the
-``[frozen]`` table of the configurations.
+The testbench of revision B, its mutants and coverage, the layout ECO with
+its equivalence proof, and sign-off of both levels are recorded in
+``runs/eco_revb.rst``.

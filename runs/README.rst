@@ -318,6 +318,66 @@ capacity or more).
      - 
      - 
      - `eco_revb.rst`_
+   * - revision B ECO
+     - slice
+     - fca1f7e (ECO-friendly form of the change)
+     - routed ECO, 92 cells added, 5 moved, proved equal
+     - +17.3 (flow), +34.6 (sign-off)
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 3610
+     - 52.05%
+     - `eco_revb.rst`_
+   * - release
+     - slice
+     - 0a5f555 (layout equal to 45720de's)
+     - routed, GDS, release sign-off (PASS)
+     - +43.5
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 3604
+     - 51.96%
+     - `signoff_release.rst`_
+   * - release
+     - top
+     - 0a5f555
+     - routed, GDS, release sign-off (PASS)
+     - +38.9
+     - 0
+     - +4.7 (shift)
+     - none
+     - 0
+     - 11890
+     - 
+     - `signoff_release.rst`_
+   * - release, revision B
+     - slice
+     - 0a5f555
+     - ECO, release sign-off (PASS)
+     - +34.6
+     - 0
+     - +8.9
+     - none
+     - 0
+     - 3610
+     - 52.05%
+     - `signoff_release.rst`_
+   * - release, revision B
+     - top
+     - 0a5f555
+     - base top with the ECO slice, release sign-off (OPEN on two tool rows)
+     - +38.9
+     - 0
+     - +4.7 (shift)
+     - none
+     - 0
+     - 11890
+     - 
+     - `signoff_release.rst`_
 
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
@@ -330,3 +390,4 @@ capacity or more).
 .. _signoff_outline.rst: signoff_outline.rst
 .. _signoff_closing.rst: signoff_closing.rst
 .. _eco_revb.rst: eco_revb.rst
+.. _signoff_release.rst: signoff_release.rst

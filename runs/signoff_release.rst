@@ -1,0 +1,153 @@
+Release 1.0: both revisions
+===========================
+
+Sources and layouts of commit 0a5f555. The layouts were rebuilt on this
+machine from that commit with ``make`` (eight threads): the base slice
+(byte for byte the DEF that slice run 9 judged, ``aa8c5ef0...``), the base
+top, the ECO slice of revision B (``make slice-eco``, ``eco_revb.rst``) and
+revision B's top, which is the base top's database taken with the ECO
+slice's views.
+
+Two changes to the top's flow came before these layouts, both found on the
+way to revision B:
+
+* Flat timing across both levels with the ECO slice gave hold -0.1 ps at FF
+  (``make own-checks-revb`` on fca1f7e), on the path from ``fp_hash[101]``
+  into ``u_ingress.a_hash[101]``; the base revision had +0.8 ps there. The
+  top's port budgets count from the mean arrival of the registers that the
+  top sees, and flat timing counts the slices' registers too, so the
+  register nearest the mean moved from ``write_words[54]`` (265.9 ps) to
+  ``u_bloom.sweeping`` (265.0 ps) of ``u_slice0``. The hash engine's and the
+  fabric's inputs now get 5 ps more hold margin in the top's repair (commit
+  0391386), which added 67 hold cells in a trial layout and gave +5.3 ps
+  flat hold at both revisions.
+* The first layout with that margin failed sign-off's ``port_buffers`` item
+  at ``fp_valid``: the global-route repair had remapped two AND gates onto
+  the port's net ahead of its buffer. The flow now buffers bare ports again
+  after that repair too (commit 6766934, ``PORTS 1 ports buffered again:
+  fp_valid`` in the top's global-route log). The same commit writes GDS
+  without time stamps: a rebuilt slice GDS with new stamps had made the
+  top's ``levels`` check refuse it, since no slice run had judged that file.
+
+Sign-off, one whole run at a time, each with ``--out build/signoff/NAME_whole``;
+``--record`` on the two top runs, whose figures moved with the new top:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN fpi_top_eco (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base slice
+     - Base top
+     - Revision B slice
+     - Revision B top
+   * - Setup, SS
+     - +43.5 ps
+     - +38.9 ps
+     - +34.6 ps
+     - +38.9 ps
+   * - Hold, FF
+     - +8.7 ps
+     - +4.7 ps (shift), +6.9 ps (func)
+     - +8.9 ps
+     - +4.7 ps (shift), +6.9 ps (func)
+   * - IR drop
+     - 0.51%
+     - 1.59%
+     - 0.51%
+     - 1.59%
+   * - Port registers from the mean arrival
+     - 32.5 ps
+     - 24.2 ps
+     - 33.0 ps
+     - 24.2 ps
+   * - Clock latency, SS
+     - 258.5 ps
+     - 454.2 ps
+     - 258.7 ps
+     - 454.2 ps
+   * - Clock slew, TT
+     - 43.5 ps
+     - 42.3 ps
+     - 43.5 ps
+     - 42.3 ps
+   * - Power
+     - 52.9 mW
+     - 331.3 mW
+     - 52.9 mW
+     - 331.5 mW
+   * - Coverage, lines and branches
+     - 100%, 99.47%
+     - 99.85%, 99.62%
+     - 100%, 99.48%
+     - 99.85%, 99.62%
+   * - Mutants, all and control
+     - 93.3%, 85%
+     - 93.3%, 85%
+     - 96.7%, 85%
+     - 93.3%, 85%
+   * - Batch and hit latency (workload)
+     - 76, 12
+     - 76, 12
+     - 76, 12
+     - 76, 12
+   * - ECO cells added, moved
+     -
+     -
+     - 92, 5
+     - 0, 0 (own check)
+
+The project's own checks (``make own-checks`` for the base revision and
+``make own-checks-revb`` for revision B, on the same layouts; every check
+also failed on its bad input in the same run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base revision
+     - Revision B
+   * - Scan shift, slice and top
+     - 4 of 4 chains (longest 1,386 flops), 21 of 21 (3,268)
+     - 4 of 4 (1,386), 21 of 21 (3,268)
+   * - Four-state reset simulation of the top
+     - no control output unknown after reset
+     - no control output unknown after reset
+   * - Clock gate and macro enable rules (RTL, synthesized, routed)
+     - 11 of 11 runs each
+     - left to revision B's bench, whose way monitors sign-off cannot run
+       inside the design; ``make eco-check-ways`` passes 12 of 12 runs on
+       the RTL
+   * - Flat timing across both levels
+     - setup +32.6 ps (SS, func), hold +5.3 ps (FF, shift)
+     - setup +17.3 ps (SS, func), hold +5.3 ps (FF, shift)
+   * - Clock insertion, skew SS and FF
+     - 504.3 ps, 94.9 ps, 54.8 ps
+     - 504.4 ps, 95.0 ps, 54.8 ps
+   * - Slice utilization, channels
+     - 51.96%, 10.8 um
+     - 52.05%, 10.8 um
+   * - SLVT share, slice and top
+     - 3.9%, 9.9%
+     - 3.9%, 9.9%
+   * - Frozen top (revision B's top equals the base top's)
+     -
+     - layout and netlist equal byte for byte, 0 cells added, removed or moved
+
+The top of revision B is SIGNOFF OPEN, not PASS: sign-off's ``frozen``
+check refuses a start that equals the final layout byte for byte, which
+revision B's top is by design, and the ``goals`` on cells added and moved
+have no figure without it. Both are ``tool:`` rows in ``signoff/pending``;
+the same ``[frozen]`` table passed 9 of 9 items against a copy of the start
+that differs by one comment line (``signoff run --only frozen`` on the
+layouts of fca1f7e), and the own check ``check-frozen-top`` stands in.
+
+CI: ``env -i PATH=$PATH HOME= bash .ci/run`` on a fresh clone of 0a5f555
+passed 13 of 13 steps in 42.6 minutes, with this record's sign-off runs
+loading the machine at the same time.
