@@ -151,3 +151,26 @@ layouts of fca1f7e), and the own check ``check-frozen-top`` stands in.
 CI: ``env -i PATH=$PATH HOME= bash .ci/run`` on a fresh clone of 0a5f555
 passed 13 of 13 steps in 42.6 minutes, with this record's sign-off runs
 loading the machine at the same time.
+
+Hand-off: ``make handoff`` on f409e3e (the records of this release on top of
+0a5f555, same layouts) wrote ``build/handoff/base`` and ``build/handoff/revb``
+in 1.5 minutes, each with GDS, LEF, Liberty for the three corners, netlist,
+SPEF and SDC of both levels and a ``MANIFEST.txt``. The manifests' level
+lines:
+
+.. code-block:: text
+
+   Kitakyushu-FPI hand-off, revision base
+   fpi_slice: sign-off run build/signoff/fpi_slice_whole/report.json (fpi_slice, signoff 1.6d),
+     verdict PASS, on the layout final.def sha256 53cecf4a2aa82130
+   fpi_top: sign-off run build/signoff/fpi_top_whole/report.json (fpi_top, signoff 1.6d),
+     verdict PASS, on the layout final.def sha256 fd86823c357877a6
+
+   Kitakyushu-FPI hand-off, revision B
+   fpi_slice: sign-off run build/signoff/fpi_slice_eco_whole/report.json (fpi_slice_eco, signoff 1.6d),
+     verdict PASS, on the layout final.def sha256 f08dbd1d656f0ba5
+   fpi_top: sign-off run build/signoff/fpi_top_eco_whole/report.json (fpi_top_eco, signoff 1.6d),
+     verdict OPEN, on the layout final.def sha256 fd86823c357877a6
+
+The two top DEFs have the same checksum, as revision B's top is the base
+top; the top's GDS differs by the slice cell inside it.
