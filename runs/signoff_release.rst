@@ -174,3 +174,18 @@ lines:
 
 The two top DEFs have the same checksum, as revision B's top is the base
 top; the top's GDS differs by the slice cell inside it.
+
+Release bars: ``signoff run signoff/NAME.toml --release --out
+build/signoff/NAME_release`` on the same layouts, with the sources of
+9a09086 (records only since 0a5f555), one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL fpi_top_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults
+
+The release bars take no pending row, so revision B's top fails there on the
+two ``tool:`` rows that make its ordinary run OPEN. The record check passed
+in all four (the top's figures were recorded by the whole runs above).
