@@ -27,7 +27,8 @@ SLICE_SYNTH_NETLIST ?= $(BUILD)/syn/fpi_slice/synth.v
 TOP_SYNTH_NETLIST ?= $(BUILD)/syn/fpi_top/synth.v
 SRAM_MODELS := $(wildcard sim/fakeram*.v)
 
-OWN_CHECKS := check-scan check-reset check-gating check-flat-timing check-utilization check-channels check-slvt check-clock
+OWN_CHECKS := check-scan check-reset check-gating check-flat-timing check-utilization check-channels check-slvt check-clock \
+  check-handoff-sdc
 BAD_CASES := $(OWN_CHECKS:%=%-bad)
 
 .PHONY: own-checks $(OWN_CHECKS) $(BAD_CASES) flat-timing-runs
@@ -220,6 +221,6 @@ own-checks-revb:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
 	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
-	  OWN_CHECKS="$(filter-out check-gating,$(OWN_CHECKS))" || status=1; \
-	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
+	  OWN_CHECKS="$(filter-out check-gating check-handoff-sdc,$(OWN_CHECKS))" || status=1; \
+	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad check-handoff-sdc-revb CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
 	exit $$status
