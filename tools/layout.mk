@@ -168,6 +168,7 @@ signoff: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/top/final.gds
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels. The
+# SDC is the hand-off SDC below, which needs no helper. The
 # top's views are written like the slice's, one corner a session, from its SDC
 # without driving cells. One set of RC rules serves every corner, so each
 # level has one SPEF.
@@ -242,26 +243,91 @@ $(TOP_ECO_DIR)/fpi_top_%.lib: $(TOP_ECO_DIR)/10_route.odb $(TOP_ECO_DIR)/views.s
 top-eco: $(TOP_ECO_DIR)/final.gds
 top-eco-views: $(TOP_ECO_VIEWS)
 
+# HAND-OFF SDC
+# The constraints find the register nearest each clock's mean arrival with the
+# sign-off command's SDC helper, which an integrator does not have. A session
+# on the routed layout names that register for each mode and corner, and the
+# hand-off SDC holds the names in a table (scripts/handoff_sdc.py). A second
+# session reads the hand-off SDC at each mode and corner, and the constraints
+# that the timer then holds must equal those read from the project's SDC.
+# handoff_sdc_rules FOLDER, LAYOUT ENVIRONMENT, SPEF, SDC
+HANDOFF_SESSIONS := $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+define handoff_sdc_rules
+$(1)/references/%.txt: $(1)/10_route.odb $(3) $(4) flow/reference_pins.tcl $(PNR_COMMON)
+	@mkdir -p $$(@D)
+	@$$(PNR_ENV_$(2)) THREADS=2 SPEF_FILE=$(3) SDC_FILE=$(4) MODE=$$(word 1,$$(subst _, ,$$*)) \
+	  VIEW=$$(word 2,$$(subst _, ,$$*)) RESULT_FILE=$$@ $(LAYPNR) -exit flow/reference_pins.tcl > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; exit 1; }
+
+$(1)/handoff.sdc: $(foreach session,$(HANDOFF_SESSIONS),$(1)/references/$(session).txt) scripts/handoff_sdc.py
+	@$(PYTHON) scripts/handoff_sdc.py build --sdc $(4) --references $$(filter %.txt,$$^) --out $$@
+
+$(1)/references/given_%.sdc: $(1)/handoff.sdc $(1)/references/%.txt
+	@$$(PNR_ENV_$(2)) THREADS=2 SPEF_FILE=$(3) SDC_FILE=$$< SDC_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	  MODE=$$(word 1,$$(subst _, ,$$*)) VIEW=$$(word 2,$$(subst _, ,$$*)) RESULT_FILE=$$(basename $$@) \
+	  $(LAYPNR) -exit flow/reference_pins.tcl > $$(basename $$@).log 2>&1 || { tail -20 $$(basename $$@).log; exit 1; }
+
+$(1)/handoff_sdc.ok: $(foreach session,$(HANDOFF_SESSIONS),$(1)/references/given_$(session).sdc)
+	@for session in $(HANDOFF_SESSIONS); do \
+	  $(PYTHON) scripts/handoff_sdc.py compare $(1)/references/$$$$session.txt.sdc \
+	    $(1)/references/given_$$$$session.sdc || { echo "FAIL check-handoff-sdc: $(1) $$$$session"; exit 1; }; \
+	done
+	@touch $$@
+endef
+$(eval $(call handoff_sdc_rules,$(PNR_DIR)/slice,slice,$(PNR_DIR)/slice/final.spef,$(SLICE_SDC)))
+$(eval $(call handoff_sdc_rules,$(PNR_DIR)/top,top,$(PNR_DIR)/top/final.spef,$(TOP_SDC)))
+$(eval $(call handoff_sdc_rules,$(ECO_SLICE_DIR),slice_eco,$(ECO_SLICE_DIR)/final.spef,$(SLICE_SDC)))
+$(eval $(call handoff_sdc_rules,$(TOP_ECO_DIR),top_eco,$(PNR_DIR)/top/final.spef,$(TOP_SDC)))
+
+# Bad case: the hand-off SDC with the slow and fast reference pins of clk in
+# the functional mode swapped must give other constraints at the slow corner.
+.PHONY: check-handoff-sdc-bad
+check-handoff-sdc-bad: $(PNR_DIR)/slice/handoff.sdc $(PNR_DIR)/slice/references/func_slow.txt
+	@slow=$$(awk '$$1 == "func" && $$2 == "slow" && $$3 == "clk" {print $$4}' $(PNR_DIR)/slice/references/func_slow.txt); \
+	fast=$$(awk '$$1 == "func" && $$2 == "fast" && $$3 == "clk" {print $$4}' $(PNR_DIR)/slice/references/func_fast.txt); \
+	test -n "$$slow" && test -n "$$fast" && test "$$slow" != "$$fast" \
+	  || { echo "check-handoff-sdc-bad: the slow and fast reference pins are not two pins"; exit 1; }; \
+	$(PYTHON) -c 'import sys; t = open(sys.argv[1]).read(); a, b = "{func slow clk} {" + sys.argv[2] + "}", "{func fast clk} {" + sys.argv[3] + "}"; \
+	  assert a in t and b in t, "table rows not found"; \
+	  open(sys.argv[4], "w").write(t.replace(a, "@").replace(b, a.replace(sys.argv[2], sys.argv[3])).replace("@", b.replace(sys.argv[3], sys.argv[2])))' \
+	  $(PNR_DIR)/slice/handoff.sdc "$$slow" "$$fast" $(PNR_DIR)/slice/references/bad_handoff.sdc || exit 1; \
+	$(PNR_ENV_slice) THREADS=2 SPEF_FILE=$(PNR_DIR)/slice/final.spef SDC_FILE=$(PNR_DIR)/slice/references/bad_handoff.sdc \
+	  SDC_CORNER=slow MODE=func VIEW=slow RESULT_FILE=$(PNR_DIR)/slice/references/bad_func_slow \
+	  $(LAYPNR) -exit flow/reference_pins.tcl > $(PNR_DIR)/slice/references/bad_func_slow.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/slice/references/bad_func_slow.log; exit 1; }; \
+	if $(PYTHON) scripts/handoff_sdc.py compare $(PNR_DIR)/slice/references/func_slow.txt.sdc \
+	  $(PNR_DIR)/slice/references/bad_func_slow.sdc > $(PNR_DIR)/slice/references/bad_compare.log 2>&1; then \
+	  echo "FAIL check-handoff-sdc-bad: the swapped reference pins passed"; exit 1; \
+	else echo "PASS check-handoff-sdc-bad: $$(tail -1 $(PNR_DIR)/slice/references/bad_compare.log)"; fi
+
+.PHONY: check-handoff-sdc check-handoff-sdc-revb
+check-handoff-sdc: $(PNR_DIR)/slice/handoff_sdc.ok $(PNR_DIR)/top/handoff_sdc.ok
+	@echo "PASS $@: the hand-off SDC of both levels gives the project SDC's constraints in both modes at every corner"
+check-handoff-sdc-revb: $(ECO_SLICE_DIR)/handoff_sdc.ok $(TOP_ECO_DIR)/handoff_sdc.ok
+	@echo "PASS $@: the hand-off SDC of both levels of revision B gives the project SDC's constraints in both modes at every corner"
+
 .PHONY: handoff handoff-base handoff-revb
 handoff: handoff-base handoff-revb
 
 # Each revision's folder has a manifest that names the commit and, for each
 # level, the sign-off run that judged the layout its views come from.
 handoff-base: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/slice/final.spef \
-              $(PNR_DIR)/top/final.gds $(TOP_VIEWS) $(PNR_DIR)/top/final.spef
+              $(PNR_DIR)/top/final.gds $(TOP_VIEWS) $(PNR_DIR)/top/final.spef \
+              $(PNR_DIR)/slice/handoff_sdc.ok $(PNR_DIR)/top/handoff_sdc.ok
 	@rm -rf $(HANDOFF_DIR)/base
-	$(call copy_views,fpi_slice,$(HANDOFF_DIR)/base,$(PNR_DIR)/slice,$(PNR_DIR)/slice/final.spef,$(SLICE_SDC),$(SLICE_VIEWS))
-	$(call copy_views,fpi_top,$(HANDOFF_DIR)/base,$(PNR_DIR)/top,$(PNR_DIR)/top/final.spef,$(TOP_SDC),$(TOP_VIEWS))
+	$(call copy_views,fpi_slice,$(HANDOFF_DIR)/base,$(PNR_DIR)/slice,$(PNR_DIR)/slice/final.spef,$(PNR_DIR)/slice/handoff.sdc,$(SLICE_VIEWS))
+	$(call copy_views,fpi_top,$(HANDOFF_DIR)/base,$(PNR_DIR)/top,$(PNR_DIR)/top/final.spef,$(PNR_DIR)/top/handoff.sdc,$(TOP_VIEWS))
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/base --revision base \
 	  --report fpi_slice=build/signoff/fpi_slice_whole/report.json --layout fpi_slice=$(PNR_DIR)/slice/final.def \
 	  --report fpi_top=build/signoff/fpi_top_whole/report.json --layout fpi_top=$(PNR_DIR)/top/final.def
 
 # The top's wires are the base top's, so revision B takes its SPEF.
 handoff-revb: $(ECO_SLICE_DIR)/final.gds $(ECO_SLICE_VIEWS) $(ECO_SLICE_DIR)/final.spef \
-              $(TOP_ECO_DIR)/final.gds $(TOP_ECO_VIEWS) $(PNR_DIR)/top/final.spef
+              $(TOP_ECO_DIR)/final.gds $(TOP_ECO_VIEWS) $(PNR_DIR)/top/final.spef \
+              $(ECO_SLICE_DIR)/handoff_sdc.ok $(TOP_ECO_DIR)/handoff_sdc.ok
 	@rm -rf $(HANDOFF_DIR)/revb
-	$(call copy_views,fpi_slice,$(HANDOFF_DIR)/revb,$(ECO_SLICE_DIR),$(ECO_SLICE_DIR)/final.spef,$(SLICE_SDC),$(ECO_SLICE_VIEWS))
-	$(call copy_views,fpi_top,$(HANDOFF_DIR)/revb,$(TOP_ECO_DIR),$(PNR_DIR)/top/final.spef,$(TOP_SDC),$(TOP_ECO_VIEWS))
+	$(call copy_views,fpi_slice,$(HANDOFF_DIR)/revb,$(ECO_SLICE_DIR),$(ECO_SLICE_DIR)/final.spef,$(ECO_SLICE_DIR)/handoff.sdc,$(ECO_SLICE_VIEWS))
+	$(call copy_views,fpi_top,$(HANDOFF_DIR)/revb,$(TOP_ECO_DIR),$(PNR_DIR)/top/final.spef,$(TOP_ECO_DIR)/handoff.sdc,$(TOP_ECO_VIEWS))
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR)/revb --revision B \
 	  --report fpi_slice=build/signoff/fpi_slice_eco_whole/report.json --layout fpi_slice=$(ECO_SLICE_DIR)/final.def \
 	  --report fpi_top=build/signoff/fpi_top_eco_whole/report.json --layout fpi_top=$(TOP_ECO_DIR)/final.def
