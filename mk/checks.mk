@@ -85,7 +85,8 @@ check-reset-bad: $(CHECK_SYNTH_TARGETS)
 # CLOCK GATES AND MACRO ENABLES
 # The testbench's runs with monitors in every clock gate and macro, on the RTL, the synthesized
 # netlists and the checked layout netlists.
-GATING_ARGUMENTS = --platform $(CHECK_PLATFORM) $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)"
+GATING_DESIGN ?= design.json
+GATING_ARGUMENTS = --design $(GATING_DESIGN) --platform $(CHECK_PLATFORM) $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)"
 
 check-gating: $(CHECK_SYNTH_TARGETS) $(CHECK_LAYOUT_TARGETS)
 	@status=0; \
@@ -209,9 +210,9 @@ check-frozen-top-bad:
 # REVISION B
 # The same checks on revision B's layouts: the ECO slice, and the top's frozen
 # database taken with it, with the ECO's synthesized slice for the reset
-# simulation. The gating rules are left to revision B's own bench, which
-# sign-off runs on its RTL and netlists, since the base bench's monitors do
-# not know the touch's write.
+# simulation. The gating rules run revision B's bench, with its touch run,
+# on revision B's RTL and netlists; its bad case breaks the same test pin in
+# revision B's copy of the RTL.
 REVB_LAYOUT_DIR := $(BUILD)/pnr_revb
 .PHONY: own-checks-revb
 own-checks-revb:
@@ -221,6 +222,6 @@ own-checks-revb:
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
 	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
-	  OWN_CHECKS="$(filter-out check-gating check-handoff-sdc,$(OWN_CHECKS))" || status=1; \
+	  GATING_DESIGN=design_eco.json OWN_CHECKS="$(filter-out check-handoff-sdc,$(OWN_CHECKS))" || status=1; \
 	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad check-handoff-sdc-revb CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
 	exit $$status

@@ -45,11 +45,15 @@ def break_rtl(case_path, design, folder):
     with open(case_path) as case_file:
         case = json.load(case_file)
     os.makedirs(folder, exist_ok=True)
+    # The case names a file of rtl/; a revision's patched copy holds it under another folder.
+    matches = [s for s in design["files"] if s == case["file"] or s.endswith("/" + case["file"])]
+    if len(matches) != 1:
+        raise ValueError(f"{case['file']} of {case_path} is {len(matches)} of the design's files, expected 1")
     copies = []
     for source in design["files"]:
         with open(source) as original:
             text = original.read()
-        if source == case["file"]:
+        if source == matches[0]:
             if text.count(case["text"]) != 1:
                 raise ValueError(f"{case['file']} does not hold the text of {case_path} exactly once")
             text = text.replace(case["text"], case["replacement"])
