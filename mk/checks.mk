@@ -215,7 +215,7 @@ check-frozen-top-bad:
 # revision B's copy of the RTL.
 REVB_LAYOUT_DIR := $(BUILD)/pnr_revb
 .PHONY: own-checks-revb
-own-checks-revb:
+own-checks-revb: eco
 	@mkdir -p $(REVB_LAYOUT_DIR)
 	@ln -sfn ../pnr/slice_eco $(REVB_LAYOUT_DIR)/slice
 	@ln -sfn ../pnr/top_eco $(REVB_LAYOUT_DIR)/top
