@@ -149,8 +149,9 @@ top-gds: $(PNR_DIR)/top/final.gds
 # SIGN-OFF
 # Both levels of the base revision are built to GDS first, then judged one at
 # a time, the slice first, because the top's run reads the slice's. The
-# project's own checks follow. Revision B is then rebuilt from the base
-# slice's routed database by the ECO, proved equal to its RTL, and judged the
+# project's own checks follow. Revision B's patched copy of the RTL and bench
+# is then made, its slice rebuilt from the base slice's routed database by the
+# ECO, proved equal to its RTL, and judged the
 # same way. A failing level or check does not stop the others. Whole runs keep
 # folders of their own, which partial runs without --out do not empty.
 signoff: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/top/final.gds
@@ -158,7 +159,7 @@ signoff: $(PNR_DIR)/slice/final.gds $(SLICE_VIEWS) $(PNR_DIR)/top/final.gds
 	signoff run signoff/fpi_slice.toml --out build/signoff/fpi_slice_whole || status=1; \
 	signoff run signoff/fpi_top.toml --out build/signoff/fpi_top_whole || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	if $(MAKE) --no-print-directory slice-eco top-eco; then \
+	if $(MAKE) --no-print-directory eco slice-eco top-eco; then \
 	  $(MAKE) --no-print-directory prove-slice-eco || status=1; \
 	  signoff run signoff/fpi_slice_eco.toml --out build/signoff/fpi_slice_eco_whole || status=1; \
 	  signoff run signoff/fpi_top_eco.toml --out build/signoff/fpi_top_eco_whole || status=1; \
