@@ -378,6 +378,18 @@ capacity or more).
      - 11890
      - 
      - `signoff_release.rst`_
+   * - clean checkout, both revisions
+     - slice and top
+     - 48092e1 (layouts equal to 0a5f555's)
+     - make signoff from empty build/: PASS, PASS, PASS, OPEN (two tool rows)
+     - +43.5, +38.9, +34.6, +38.9
+     - 0
+     - +8.7, +4.7, +8.9, +4.7
+     - none
+     - 0
+     - 
+     - 
+     - `signoff_clean.rst`_
 
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
@@ -391,3 +403,4 @@ capacity or more).
 .. _signoff_closing.rst: signoff_closing.rst
 .. _eco_revb.rst: eco_revb.rst
 .. _signoff_release.rst: signoff_release.rst
+.. _signoff_clean.rst: signoff_clean.rst

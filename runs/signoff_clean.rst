@@ -1,0 +1,148 @@
+One make signoff from a clean checkout: both revisions
+======================================================
+
+``make signoff PNR_THREADS=8`` on a fresh clone of commit 48092e1, with an
+empty ``build/`` (linked to a new folder under ``/var/cache``), on
+2026-12-24 with signoff 1.6d. It synthesized and laid out both levels of the
+base revision to GDS, judged them and ran the own checks. It then made
+revision B's patched copy, ran the ECO on the routed base slice and proved
+it. Last, it judged both levels of revision B and ran their own checks. It
+took 98.5 minutes and exited 0.
+
+A first clean run, on d08f147, stopped revision B's slice sign-off: ``make
+signoff`` had not made revision B's patched copy of the RTL and bench
+(``make eco``). In the release build folder that copy was left over from
+earlier work. Commit 6e81060 makes it first; the base levels of that run had
+passed as below.
+
+Layouts
+-------
+
+The four routed DEFs are byte for byte those of the release build
+(``signoff_release.rst``, commit 0a5f555). The later commits changed no
+input of a layout stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF sha256
+   * - base slice
+     - ``53cecf4a2aa82130...``
+   * - revision B slice (ECO)
+     - ``f08dbd1d656f0ba5...``
+   * - base top, and revision B top
+     - ``fd86823c357877a6...``
+
+Sign-off
+--------
+
+One whole run at a time, each in ``build/signoff/NAME_whole``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF OPEN fpi_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults
+
+Revision B's top, excerpt:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 24 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        4 of 6 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+           error cells_moved: this run measured no figure cells_moved; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base slice
+     - Base top
+     - Revision B slice
+     - Revision B top
+   * - Setup, SS
+     - +43.5 ps
+     - +38.9 ps
+     - +34.6 ps
+     - +38.9 ps
+   * - Hold, FF
+     - +8.7 ps
+     - +4.7 ps
+     - +8.9 ps
+     - +4.7 ps
+   * - IR drop
+     - 0.51%
+     - 1.59%
+     - 0.51%
+     - 1.59%
+   * - Power at TT (estimate)
+     - 52.9 mW
+     - 331.3 mW
+     - 52.9 mW
+     - 331.5 mW
+   * - Port registers from the mean arrival
+     - 32.5 ps
+     - 24.2 ps
+     - 33.0 ps
+     - 24.2 ps
+   * - Batch and hit latency (workload)
+     - 76, 12
+     - 76, 12
+     - 76, 12
+     - 76, 12
+   * - Mutants, all and control
+     - 93.3%, 85%
+     - 93.3%, 85%
+     - 96.7%, 85%
+     - 93.3%, 85%
+   * - ECO cells added and moved
+     -
+     -
+     - 92, 5
+     - no figure (frozen check stopped)
+
+Every figure equals that of the release runs on the same layouts.
+
+Own checks
+----------
+
+``make own-checks`` and ``make own-checks-revb`` within the same run, every
+check and every bad case passing:
+
+.. code-block:: text
+
+   PASS scan shift fpi_slice: 4 of 4 chains shift their pattern, longest 1386 flops
+   PASS scan shift fpi_top: 21 of 21 chains shift their pattern, longest 3268 flops
+   PASS reset simulation fpi_top: no control output unknown from the end of a 40 ns reset to 400 clk cycles after it
+   PASS gating RTL: 11 of 11 runs pass the clock gate and macro enable rules
+   PASS flat timing: setup 32.6 ps at slow func, hold 5.3 ps at fast shift
+   PASS slice utilization 51.96% on the final layout (target 52%, window 51% to 53%)
+   PASS slice channels widest 10.800 um on the final layout (at most 12 um)
+   PASS clock insertion 504.3 ps at the latest clock pin, slow corner with derates (at most 595 ps)
+   PASS clock skew 94.9 ps across both levels, slow corner (at most 100 ps)
+   PASS check-handoff-sdc: the hand-off SDC of both levels gives the project SDC's constraints in both modes at every corner
+   (revision B)
+   PASS gating RTL: 12 of 12 runs pass the clock gate and macro enable rules
+   PASS flat timing: setup 17.3 ps at slow func, hold 5.3 ps at fast shift
+   PASS clock skew 95.0 ps across both levels, slow corner (at most 100 ps)
+   PASS frozen top: layout and netlist equal the base top's byte for byte (sha256 fd86823c3578), 0 cells added, removed or moved
+   PASS check-handoff-sdc-revb: the hand-off SDC of both levels of revision B gives the project SDC's constraints in both modes at every corner
+
+The gating check now runs on revision B too (12 runs with the touch run, at
+the RTL, the synthesized and the layout netlists). Its bad case, the bank 0
+test pin inverted in revision B's copy, fails with 4521 gating faults.
+
+Hand-off
+--------
+
+``make handoff`` in the same folder afterwards wrote ``build/handoff/base``
+(manifest: slice PASS, top PASS) and ``build/handoff/revb`` (slice PASS, top
+OPEN), each SDC the hand-off SDC that needs no helper.
+
+Not run here: ``signoff run --release``. Its last runs were on these same
+layouts with the sources of 9a09086 (``signoff_release.rst``). No RTL, bench
+or configuration that those runs read has changed since.
