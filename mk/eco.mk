@@ -29,9 +29,18 @@ eco-bench: eco
 WAYS_ARGUMENTS = --design design_eco.json --monitor $(ECO_DIR)/tb/fpi_tb_way_monitor.sv \
   $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)"
 
-.PHONY: eco-check-ways eco-check-ways-bad
+# The same runs on the routed layout netlists of revision B: the top's
+# database taken with the ECO slice, so the ECO's cells meet the rules too.
+REVB_TOP_NETLIST ?= $(BUILD)/pnr/top_eco/final.v
+REVB_SLICE_NETLIST ?= $(BUILD)/pnr/slice_eco/final.v
+
+.PHONY: eco-check-ways eco-check-ways-layout eco-check-ways-bad
 eco-check-ways: eco
 	$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) --work $(CHECKS_DIR)/ways/rtl
+
+eco-check-ways-layout: eco
+	$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) --platform $(CHECK_PLATFORM) \
+	  --netlist $(REVB_TOP_NETLIST) --netlist $(REVB_SLICE_NETLIST) --work $(CHECKS_DIR)/ways/final
 
 eco-check-ways-bad: eco
 	$(call expect_failure,$(CHECKS_DIR)/ways_bad.log,$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) \

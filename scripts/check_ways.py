@@ -91,7 +91,7 @@ def main():
             else:
                 sources = [os.path.abspath(f) for f in design["files"]]
             package = []
-        for path in [arguments.monitor] + arguments.model + design["bench"]["files"]:
+        for path in [arguments.monitor] + arguments.model + arguments.netlist + design["bench"]["files"]:
             if not os.path.exists(path):
                 raise FileNotFoundError(path)
     except (OSError, ValueError, KeyError) as error:
