@@ -25,22 +25,27 @@ eco-bench: eco
 # BUCKET WAY RULES OF REVISION B
 # Revision B's runs with the way monitors bound into the 16 bucket way macros of
 # the patched copy, which check every read and write at the macro pins and the
-# touch cases' outcomes there. The bad case keeps the age of a touched way.
+# touch cases' outcomes there. On the RTL a probe in each slice's pipeline
+# counts how often a touch's write met an insert of its bucket, by outcome. The
+# bad case keeps the age of a touched way.
 WAYS_ARGUMENTS = --design design_eco.json --monitor $(ECO_DIR)/tb/fpi_tb_way_monitor.sv \
   $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)"
 
 # The same runs on the routed layout netlists of revision B: the top's
 # database taken with the ECO slice, so the ECO's cells meet the rules too.
+# Each gate-level run takes minutes, so four run side by side.
 REVB_TOP_NETLIST ?= $(BUILD)/pnr/top_eco/final.v
 REVB_SLICE_NETLIST ?= $(BUILD)/pnr/slice_eco/final.v
+WAYS_JOBS ?= 4
 
 .PHONY: eco-check-ways eco-check-ways-layout eco-check-ways-bad
 eco-check-ways: eco
-	$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) --work $(CHECKS_DIR)/ways/rtl
+	$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) --probe $(ECO_DIR)/tb/fpi_tb_meeting_probe.sv \
+	  --jobs $(WAYS_JOBS) --work $(CHECKS_DIR)/ways/rtl
 
 eco-check-ways-layout: eco
 	$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) --platform $(CHECK_PLATFORM) \
-	  --netlist $(REVB_TOP_NETLIST) --netlist $(REVB_SLICE_NETLIST) --work $(CHECKS_DIR)/ways/final
+	  --netlist $(REVB_TOP_NETLIST) --netlist $(REVB_SLICE_NETLIST) --jobs $(WAYS_JOBS) --work $(CHECKS_DIR)/ways/final
 
 eco-check-ways-bad: eco
 	$(call expect_failure,$(CHECKS_DIR)/ways_bad.log,$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) \

@@ -5,6 +5,7 @@ import json
 import os
 import re
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 from gate_sim import cell_models, simulate, testbench_lines
 
@@ -14,6 +15,9 @@ RTL_CELLS = ["sim/ICGx1_ASAP7_75t_R.v", "sim/AND2x2_ASAP7_75t_R.v", "sim/AO21x1_
 WAYS = re.compile(r"^WAYS watched (\d+) reads (\d+) touches (\d+) inserts (\d+) clears (\d+) drops (\d+) "
                   r"sweeps (\d+) faults (\d+)$")
 UNWATCHED = "way pins not watched"
+MEETINGS = re.compile(r"^MEETINGS insert_read (\d+) replay_first (\d+) rejected_waits (\d+)$")
+MEETING_NAMES = ["insert read at the touch's write edge (TB-3)", "replay taken first (TB-7)",
+                 "rejected lookup waiting (TB-3)"]
 
 
 # BAD CASE
@@ -72,6 +76,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True, help="simulator command with {top} and {files}")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--probe", action="append", default=[],
+                        help="the meeting probe, bound into the RTL's pipelines, whose counts every run must print")
+    parser.add_argument("--jobs", type=int, default=1, help="simulations side by side")
     arguments = parser.parse_args()
     os.makedirs(arguments.work, exist_ok=True)
 
@@ -91,7 +98,9 @@ def main():
             else:
                 sources = [os.path.abspath(f) for f in design["files"]]
             package = []
-        for path in [arguments.monitor] + arguments.model + arguments.netlist + design["bench"]["files"]:
+        if arguments.probe and arguments.netlist:
+            raise ValueError("the meeting probe binds into the RTL's pipelines, not into a netlist")
+        for path in [arguments.monitor] + arguments.probe + arguments.model + arguments.netlist + design["bench"]["files"]:
             if not os.path.exists(path):
                 raise FileNotFoundError(path)
     except (OSError, ValueError, KeyError) as error:
@@ -101,19 +110,46 @@ def main():
     runs = arguments.run or design["bench"]["plusargs"]
     period = design["clocks"][0]["period_ns"]
     files = (cells + [os.path.abspath(m) for m in arguments.model] + sources + package
-             + [os.path.abspath(f) for f in design["bench"]["files"]] + [os.path.abspath(arguments.monitor)])
-    passed = []
-    for number, run in enumerate(runs):
+             + [os.path.abspath(f) for f in design["bench"]["files"]] + [os.path.abspath(arguments.monitor)]
+             + [os.path.abspath(p) for p in arguments.probe])
+    def one_run(number, run):
         command = f"{arguments.simulate} {run} +period_ns={period}"
-        status, log_path = simulate(command, "fpi_tb", files, arguments.work, f"run{number}", arguments.timeout)
+        return simulate(command, "fpi_tb", files, arguments.work, f"run{number}", arguments.timeout)
+
+    # Runs side by side share nothing but the folder, in which each has its own file list and log
+    with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
+        outcomes = list(pool.map(one_run, range(len(runs)), runs))
+    passed = []
+    meetings = [0, 0, 0]
+    for run, (status, log_path) in zip(runs, outcomes):
         if status is None:
             print(f"{run}: the simulation did not finish (see {log_path})")
             passed.append(False)
             continue
         result, text = judge(run, testbench_lines(log_path, "BENCH") + testbench_lines(log_path, "WAYS")
                              + testbench_lines(log_path, "NOTE"), "test=touch" in run)
+        if arguments.probe:
+            found = [MEETINGS.match(line) for line in testbench_lines(log_path, "MEETINGS")]
+            if not found or found[-1] is None:
+                result = False
+                text += "; no meeting counts from the probe"
+            else:
+                counts = [int(found[-1].group(i)) for i in range(1, 4)]
+                meetings = [m + c for m, c in zip(meetings, counts)]
+                text += "; meetings " + ", ".join(str(c) for c in counts)
         print(text if result else f"{text} (status {status}, see {log_path})")
         passed.append(bool(result))
+
+    # A touch's write due with an insert of its bucket waiting: how often each outcome was reached
+    if arguments.probe:
+        print("meetings of a touch's write and an insert of its bucket, in all runs: "
+              + ", ".join(f"{name} {count}" for name, count in zip(MEETING_NAMES, meetings)))
+        for name, count in zip(MEETING_NAMES, meetings):
+            if count == 0:
+                print(f"MISS: no run reached the meeting {name}")
+        if meetings[0] == 0:
+            print("the touch cases never read an insert at a touch's write edge")
+            passed.append(False)
 
     if not any("test=touch" in run for run in runs):
         print("no touch run, so the directed cases went unchecked at the pins")
