@@ -231,6 +231,15 @@ Verification
   ones of 120 accesses over two buckets, with 143 drops in all. A copy of
   the write module that never drops failed the comparison.
 
+* ``make eco-check-ways`` binds monitors into the 16 bucket way macros and
+  checks every read and write at their pins, in all 12 runs of revision B's
+  bench; ``make eco-check-ways-layout`` runs the same on the routed layout
+  netlists of the top and the ECO slice. On the RTL a probe bound into each
+  slice's pipeline counts the edges at which a touch's write is due while an
+  insert into the touched bucket waits at the head of the insert queue, by
+  what the slice takes there (TB-3 and TB-7). The probe only counts; its
+  figures and the cases that no run reaches are in ``runs/eco_ways.rst``.
+
 The testbench of revision B, its mutants and coverage, the layout ECO with
 its equivalence proof, and sign-off of both levels are recorded in
 ``runs/eco_revb.rst``.

@@ -391,6 +391,13 @@ capacity or more).
      - 
      - `signoff_clean.rst`_
 
+Records that are not layout runs:
+
+* `eco_ways.rst`_: revision B's bucket way rules at the macro pins, on the
+  RTL and on the routed layout netlists, and how often the runs reach each
+  meeting of a touch and an insert of its bucket.
+
+.. _eco_ways.rst: eco_ways.rst
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
 .. _placement.rst: placement.rst
