@@ -189,3 +189,30 @@ build/signoff/NAME_release`` on the same layouts, with the sources of
 The release bars take no pending row, so revision B's top fails there on the
 two ``tool:`` rows that make its ordinary run OPEN. The record check passed
 in all four (the top's figures were recorded by the whole runs above).
+
+Release bars again, on the current sources
+------------------------------------------
+
+On 2026-12-24 with signoff 1.6d, on the same four layouts (DEFs ``53cecf4a``,
+``fd86823c``, ``f08dbd1d``, ``fd86823c``), one run at a time: the base levels
+with ``--release`` on the sources of 7d2e6f9, then revision B's levels on the
+sources of 575d0aa, whose bench patch counts TB-8's meetings differently
+(``eco_ways.rst``). Revision B's levels had a whole run first, each in
+``build/signoff/NAME_whole``, then one with ``--release`` in
+``build/signoff/NAME_release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release, 7.8 min)
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (--release, 28.5 min)
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (whole, 8.5 min)
+   SIGNOFF OPEN fpi_top_eco (not signed off): 29 passed; open: frozen, goals; not applicable: antenna, rebuilt, faults   (whole, 23.9 min)
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (--release, 8.2 min)
+   SIGNOFF FAIL fpi_top_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: antenna, rebuilt, faults (--release, 22.3 min)
+
+Every figure is the one in the table above: setup +43.5, +38.9, +34.6 and
++38.9 ps, hold +8.7, +4.7, +8.9 and +4.7 ps, IR drop 0.51% and 1.59%, the ECO
+92 cells added and 5 moved, batch 76 cycles and hit 12, mutants 93.3%, 93.3%,
+96.7% and 93.3% (control 85% in all four). The largest run took 13.7 GB.
+``make handoff`` afterwards wrote both folders on 575d0aa; their manifests
+read PASS and PASS for the base, PASS and OPEN for revision B.
