@@ -380,7 +380,7 @@ capacity or more).
      - `signoff_release.rst`_
    * - clean checkout, both revisions
      - slice and top
-     - 48092e1 (layouts equal to 0a5f555's)
+     - 48092e1 and 575d0aa (layouts equal to 0a5f555's)
      - make signoff from empty build/: PASS, PASS, PASS, OPEN (two tool rows)
      - +43.5, +38.9, +34.6, +38.9
      - 0

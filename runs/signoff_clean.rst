@@ -15,6 +15,25 @@ signoff`` had not made revision B's patched copy of the RTL and bench
 earlier work. Commit 6e81060 makes it first; the base levels of that run had
 passed as below.
 
+A second clean run, on 575d0aa (2026-12-24, signoff 1.6d, ``make signoff
+PNR_THREADS=8`` on a fresh clone with an empty ``build/``), took 94.1
+minutes, exited 0 and peaked at 14.0 GB. Its revision B part now also runs
+the bucket way rules on revision B's RTL and routed layout netlists
+(``eco_ways.rst``). It gave the same four DEFs byte for byte, the same four
+verdicts, every own check and bad case passing with the same figures, and:
+
+.. code-block:: text
+
+   meetings of a touch's write and an insert of its bucket, in all runs: insert read at the touch's write edge (TB-3) 1, replay taken first (TB-7) 0, rejected lookup waiting (TB-3) 0
+   MISS: no run reached the meeting replay taken first (TB-7)
+   MISS: no run reached the meeting rejected lookup waiting (TB-3)
+   PASS ways RTL: 12 of 12 runs keep the bucket way rules of revision B
+   PASS ways netlist final.v final.v: 12 of 12 runs keep the bucket way rules of revision B
+   PASS eco-check-ways-bad: ... BENCH FAIL: 404 errors; 320 faults at the way pins
+
+The sections below are from the first run, on 48092e1; the second matches
+them line for line where both ran the same check.
+
 Layouts
 -------
 
