@@ -213,7 +213,8 @@ check-frozen-top-bad:
 # simulation. The gating rules run revision B's bench, with its touch run,
 # on revision B's RTL and netlists; its bad case breaks the same test pin in
 # revision B's copy of the RTL. The bucket way rules of revision B run on its
-# RTL and on its layout netlists, with their bad case on the RTL.
+# RTL and on its layout netlists, with their bad case on the RTL. The ECO
+# slice's supply wiring must equal the base slice's.
 REVB_LAYOUT_DIR := $(BUILD)/pnr_revb
 .PHONY: own-checks-revb
 own-checks-revb: eco
@@ -224,6 +225,6 @@ own-checks-revb: eco
 	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
 	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
 	  GATING_DESIGN=design_eco.json OWN_CHECKS="$(filter-out check-handoff-sdc,$(OWN_CHECKS))" || status=1; \
-	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad check-handoff-sdc-revb \
+	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad check-grid-eco check-grid-eco-bad check-handoff-sdc-revb \
 	  eco-check-ways eco-check-ways-layout eco-check-ways-bad CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
 	exit $$status

@@ -22,6 +22,31 @@ eco-bench: eco
 	signoff run signoff/fpi_slice_eco.toml --only lock,design,bench
 	signoff run signoff/fpi_top_eco.toml --only lock,design,bench
 
+# FROZEN PLACEMENT'S EXCEPTIONS
+# The base cells that the ECO stage removed or moved are written into the
+# slice ECO's sign-off configuration, which is committed with them.
+.PHONY: eco-frozen-list
+eco-frozen-list:
+	$(PYTHON) scripts/frozen_except.py --list $(PNR_DIR)/slice_eco/eco_changed_cells.txt \
+	  --config signoff/fpi_slice_eco.toml
+
+# SUPPLY WIRING OF THE ECO SLICE
+# Equal to the base slice's, special nets and via definitions alike. The bad
+# case moves one M5 strap.
+GRID_BASE_DEF ?= $(PNR_DIR)/slice/final.def
+GRID_ECO_DEF ?= $(PNR_DIR)/slice_eco/final.def
+
+.PHONY: check-grid-eco check-grid-eco-bad
+check-grid-eco:
+	$(PYTHON) scripts/check_grid.py --base $(GRID_BASE_DEF) --eco $(GRID_ECO_DEF)
+
+check-grid-eco-bad:
+	@mkdir -p $(CHECKS_DIR)
+	sed -E '0,/(M5 [0-9]+ \+ SHAPE STRIPE \( )([0-9]+)( -?[0-9]+ \) \( )([0-9]+)/s//\11000\31000/' \
+	  $(GRID_ECO_DEF) > $(CHECKS_DIR)/grid_strap_moved.def
+	$(call expect_failure,$(CHECKS_DIR)/grid_bad.log,$(PYTHON) scripts/check_grid.py --base $(GRID_BASE_DEF) \
+	  --eco $(CHECKS_DIR)/grid_strap_moved.def,differs from the base slice)
+
 # BUCKET WAY RULES OF REVISION B
 # Revision B's runs with the way monitors bound into the 16 bucket way macros of
 # the patched copy, which check every read and write at the macro pins and the

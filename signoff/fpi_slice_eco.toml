@@ -58,12 +58,54 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 # ECO
 # Revision B is an ECO on the routed base slice. Its ports, pins, outline and
-# clock tree stay as they are, but for the new flop that joins a leaf.
+# clock tree stay as they are, but for the new flop that joins a leaf, and so
+# do the places of the macros and of every base cell that the ECO left alone.
 [frozen]
 start = "build/pnr/slice/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_buckets.u_write.touch_q*"]
-reason = "the touch's one new flop joins an existing clock leaf of the bucket write logic"
+keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
+except = [
+  "u_buckets.u_write.touch_q*",  # the touch's one new flop joins an existing clock leaf of the bucket write logic
+  # BASE CELLS THAT THE ECO REMOVED OR MOVED
+  # Written by make eco-frozen-list from the ECO stage's eco_changed_cells.txt.
+  "_20545_",  # removed, its function replaced by the edits from the changed RTL
+  "_20549_",  # removed, its function replaced by the edits from the changed RTL
+  "_20566_",  # removed, its function replaced by the edits from the changed RTL
+  "_20568_",  # resized by the ECO's second timing repair round and placed again legally
+  "_20846_",  # resized by the ECO's second timing repair round and placed again legally
+  "_20861_",  # resized by the ECO's second timing repair round and placed again legally
+  "_20992_",  # removed, its function replaced by the edits from the changed RTL
+  "_22777_",  # removed, its function replaced by the edits from the changed RTL
+  "_22778_",  # removed, its function replaced by the edits from the changed RTL
+  "_22781_",  # removed, its function replaced by the edits from the changed RTL
+  "_22782_",  # removed, its function replaced by the edits from the changed RTL
+  "_22863_",  # removed, its function replaced by the edits from the changed RTL
+  "_22865_",  # removed, its function replaced by the edits from the changed RTL
+  "_22869_",  # removed, its function replaced by the edits from the changed RTL
+  "_22870_",  # removed, its function replaced by the edits from the changed RTL
+  "_22943_",  # removed, its function replaced by the edits from the changed RTL
+  "_22952_",  # removed, its function replaced by the edits from the changed RTL
+  "_22954_",  # removed, its function replaced by the edits from the changed RTL
+  "_22955_",  # removed, its function replaced by the edits from the changed RTL
+  "_22956_",  # removed, its function replaced by the edits from the changed RTL
+  "_23036_",  # removed, its function replaced by the edits from the changed RTL
+  "_23037_",  # removed, its function replaced by the edits from the changed RTL
+  "_23038_",  # removed, its function replaced by the edits from the changed RTL
+  "_23040_",  # removed, its function replaced by the edits from the changed RTL
+  "_23041_",  # removed, its function replaced by the edits from the changed RTL
+  "_23042_",  # removed, its function replaced by the edits from the changed RTL
+  "_24763_",  # resized by the ECO's second timing repair round and placed again legally
+  "_32730_",  # removed, its function replaced by the edits from the changed RTL
+  "_32731_",  # removed, its function replaced by the edits from the changed RTL
+  "_32732_",  # removed, its function replaced by the edits from the changed RTL
+  "_32733_",  # removed, its function replaced by the edits from the changed RTL
+  "hold3263",  # removed, a repair buffer on a net that the edits rewire
+  "rebuffer2863",  # removed, a repair buffer on a net that the edits rewire
+  "rebuffer2970",  # resized by the ECO's second timing repair round and placed again legally
+  "rebuffer796",  # removed, a repair buffer on a net that the edits rewire
+  "rebuffer797",  # removed, a repair buffer on a net that the edits rewire
+  # END OF BASE CELLS
+]
+reason = "the ECO's own changes: its new flop on a clock leaf, the cells that its edits remove and the base cells that its timing repair resizes and places again"
 
 [[goal]]
 figure = "cells_added"

@@ -94,17 +94,7 @@ names = ["axi_rresp[0]"]
 reason = "OKAY and EXOKAY are both good and SLVERR and DECERR both errors, so only bit 1 is read"
 
 # ECO
-# The top's logic and layout are frozen in revision B, which changes only the
-# slice inside its unchanged outline and pins.
-[frozen]
-start = "build/pnr/top/final.def"
-keep = ["ports", "netlist", "logic", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "revision B is the base top with the ECO slice's views"
-
-[[goal]]
-figure = "cells_added"
-max = 150.0
-
-[[goal]]
-figure = "cells_moved"
-max = 300.0
+# Revision B's top is the base top's layout unchanged, read with the ECO slice's
+# views, so it has no [frozen] table and no cell goals. The ECO's freeze and
+# budgets are judged in fpi_slice_eco, and make check-frozen-top holds the top
+# equal to the base top.

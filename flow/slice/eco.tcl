@@ -445,12 +445,22 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
+# Removed and moved base cells are written out for the frozen placement's
+# exceptions in the sign-off configuration.
 set gone 0
+set changed [open $build/eco_changed_cells.txt w]
 foreach name [dict keys $base_cells] {
   if {![dict exists $present $name]} {
     incr gone
+    puts $changed "removed $name"
   }
 }
+foreach name $moved {
+  set inst [$block findInst $name]
+  set kind [expr {[[$inst getMaster] getName] ne [lindex [dict get $base_cells $name] 1] ? "resized" : "kept"}]
+  puts $changed "moved $name [$inst getLocation] $kind"
+}
+close $changed
 set count_line "ECO COUNT $added cells added, $gone removed, [llength $moved] moved, $resized resized"
 puts $count_line
 check_antennas -report_file $build/10_route_antenna.rpt
