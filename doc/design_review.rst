@@ -7,7 +7,7 @@ DR-01 to DR-12, the second SR-1 to SR-5. The protocol models and our own work
 added the rows after those, and a review of the first routed
 layouts gave LR-1 to LR-7. A review of revision B (touch on hit), from the
 requirements, the interface specification and the ECO plan, gave EB-1 to
-EB-8. Each row names the test or run that covers it.
+EB-8, and the work toward release 1.0 gave RL-1 to RL-3. Each row names the test or run that covers it.
 Bench runs are named by their plusargs (``test=review`` and so on), model
 tests by their pytest name, and Murphi models by file.
 
@@ -437,6 +437,46 @@ tests by their pytest name, and Murphi models by file.
      - low
      - The table and the targets are added to both configurations.
      - the ``[frozen]`` table of the ECO configurations
+   * - RL-1
+     - EB-8 asked for a ``[frozen]`` table and cell goals in revision B's top
+       configuration too. That top is the base top's layout unchanged, so a
+       frozen comparison of it with itself measures nothing, and sign-off
+       refuses a start equal to the final layout. The top stood SIGNOFF OPEN
+       on two pending rows.
+     - medium
+     - The top's configuration has no ``[frozen]`` table and no cell goals.
+       The ECO's freeze and budgets are judged in the slice ECO's
+       configuration, and an own check holds the top equal to the base top.
+     - ``make check-frozen-top`` and ``check-frozen-top-bad``; release run of
+       ``signoff/fpi_top_eco.toml`` (``runs/signoff_release.rst``)
+   * - RL-2
+     - The slice ECO's ``[frozen]`` table kept ports, pins, pin order,
+       outline and clock tree, so nothing judged the frozen macros and power
+       grid.
+     - medium
+     - The table keeps placement too, with the 31 removed and 5 moved base
+       cells excepted, each with a reason. The ECO stage writes their names
+       and ``make eco-frozen-list`` copies them into the configuration. An
+       own check requires the ECO slice's supply wiring to equal the base
+       slice's.
+     - sign-off ``frozen`` of ``signoff/fpi_slice_eco.toml`` (7 of 7 items);
+       ``make check-grid-eco`` and ``check-grid-eco-bad`` (one M5 strap moved)
+   * - RL-3
+     - No run reached a replay taken first at a touch's write edge (TB-7), a
+       lookup rejected by the full compare waiting there (TB-3), or TB-8's
+       insert of the touched key read at that edge. The replay's priority
+       over the yielded insert and the ``!reentry_q`` term in ``ways_free``
+       had never run.
+     - medium
+     - Directed cases drive the slice's own ports edge by edge. The
+       rejected lookup's meeting cannot arise, because no lookup is taken in
+       the three cycles after an in-flight match. A proof on the RTL shows
+       it, and the interface specification states it under TB-3. The
+       ``!reentry_q`` term therefore never decides, and is kept.
+     - ``make eco-check-meetings`` on the RTL and ``-layout`` on the ECO
+       slice's netlist, with the reference model and the way monitors;
+       ``make prove-touch-reentry`` and ``-bad``; ``eco-check-meetings-bad``
+       (the insert ahead of a ready replay); ``model/murphi/touch_reentry.m``
 
 Surviving mutants
 -----------------

@@ -181,6 +181,22 @@ at most 150 cells are added and 300 moved, and the one slice database serves
 all four instances. The ECO netlist is proved equivalent to the patched RTL
 and signed off with the revision's own configuration.
 
+The slice's sign-off configuration holds the freeze. Its ``[frozen]`` table
+keeps the base slice's ports, pins, pin order, outline, clock tree and
+placement, so every macro and base cell stays where it was. The exceptions
+are the ECO's own changes: the new flop on its clock leaf, the 31 base cells
+that the edits remove, and the 5 that the second repair round resizes and
+places again. The ECO stage writes the removed and moved cells to
+``eco_changed_cells.txt``, and ``make eco-frozen-list`` copies them into the
+configuration with a reason each. Sign-off then fails on any other moved
+cell and on any listed name that matches no change. The power grid is held
+by an own check, ``make check-grid-eco``, which requires the supply nets'
+wires and vias and the via definitions to equal the base slice's. Revision
+B's top is the base top's layout, read again with the ECO slice's views, so
+its configuration has no ``[frozen]`` table and no cell goals. The own check
+``make check-frozen-top`` requires its layout and netlist to equal the base
+top's.
+
 The stage keeps every layout net whose function the changed RTL still
 needs. Where a group of changed endpoints sits behind one or two layout
 nets, those nets are driven again (a cut) and the logic behind them stays;

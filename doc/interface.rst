@@ -457,9 +457,10 @@ touches only on the pass that allocates.
        R + 1 or R + 2 passed the touched word on (TB-2). It writes all four
        ways at R + 6. Without such an access the hit way keeps its old age
        and ages by one, or is replaced if it is the oldest. A replay taken
-       at R + 3 goes first (TB-7), and while a lookup rejected by the full
-       compare waits to be read again no insert is taken. In both cases the
-       touch writes at R + 3 and the insert is read later, under TB-4.
+       at R + 3 goes first (TB-7). The touch then writes at R + 3 and the
+       insert is read later, under TB-4. No lookup rejected by the full
+       compare ever waits to be read again at R + 3, because no lookup is
+       taken in the three cycles after an in-flight match.
    * - TB-4
      - insert into the same bucket read at R + 1, R + 2 or R + 4 and later
      - The touch writes at R + 3 and the insert at its read + 3. The insert

@@ -213,8 +213,10 @@ check-frozen-top-bad:
 # simulation. The gating rules run revision B's bench, with its touch run,
 # on revision B's RTL and netlists; its bad case breaks the same test pin in
 # revision B's copy of the RTL. The bucket way rules of revision B run on its
-# RTL and on its layout netlists, with their bad case on the RTL. The ECO
-# slice's supply wiring must equal the base slice's.
+# RTL and on its layout netlists, with their bad case on the RTL, and so do
+# the slice-level cases of a touch meeting an insert, with the proof that
+# rules one of those meetings out. The ECO slice's supply wiring must equal
+# the base slice's.
 REVB_LAYOUT_DIR := $(BUILD)/pnr_revb
 .PHONY: own-checks-revb
 own-checks-revb: eco
@@ -226,5 +228,6 @@ own-checks-revb: eco
 	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
 	  GATING_DESIGN=design_eco.json OWN_CHECKS="$(filter-out check-handoff-sdc,$(OWN_CHECKS))" || status=1; \
 	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad check-grid-eco check-grid-eco-bad check-handoff-sdc-revb \
-	  eco-check-ways eco-check-ways-layout eco-check-ways-bad CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
+	  eco-check-ways eco-check-ways-layout eco-check-ways-bad prove-touch-reentry-bad \
+	  eco-check-meetings eco-check-meetings-layout eco-check-meetings-bad CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
 	exit $$status

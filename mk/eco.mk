@@ -75,3 +75,64 @@ eco-check-ways-layout: eco
 eco-check-ways-bad: eco
 	$(call expect_failure,$(CHECKS_DIR)/ways_bad.log,$(PYTHON) scripts/check_ways.py $(WAYS_ARGUMENTS) \
 	  --run +test=touch --break-case tests/cases/ways_touch_age_kept.json --work $(CHECKS_DIR)/ways/bad,faults at the way pins)
+
+# MEETINGS OF A TOUCH AND AN INSERT AT THE SLICE
+# Revision B's slice alone, driven at its ports edge by edge, one run a case: the insert read
+# at a touch's write edge, a replay taken there first, a rejected lookup waiting there, and
+# the insert of the touched key read there. Each case is held to the way rules at the macro
+# pins and to the reference model. On the RTL the meeting probe counts what the slice took.
+# The bad case gives the insert priority over a ready replay.
+MEETINGS_ARGUMENTS = --design designs/fpi_slice_eco.json \
+  $(addprefix --bench $(ECO_DIR)/tb/,fpi_tb_pkg.sv fpi_tb_ways.sv fpi_tb_way_monitor.sv fpi_tb_slice_meetings.sv) \
+  $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)" --jobs $(WAYS_JOBS)
+
+# The rejected lookup's meeting cannot arise (prove-touch-reentry below), so
+# its case must not reach it.
+MEETINGS_RULED_OUT = --unreachable rejected_waits=$(FORMAL_DIR)/touch_reentry_prove/status
+
+.PHONY: eco-check-meetings eco-check-meetings-layout eco-check-meetings-bad
+eco-check-meetings: eco prove-touch-reentry
+	$(PYTHON) scripts/check_meetings.py $(MEETINGS_ARGUMENTS) --probe $(ECO_DIR)/tb/fpi_tb_meeting_probe.sv \
+	  $(MEETINGS_RULED_OUT) --work $(CHECKS_DIR)/meetings/rtl
+
+eco-check-meetings-layout: eco prove-touch-reentry
+	$(PYTHON) scripts/check_meetings.py $(MEETINGS_ARGUMENTS) --platform $(CHECK_PLATFORM) \
+	  --netlist $(REVB_SLICE_NETLIST) $(MEETINGS_RULED_OUT) --work $(CHECKS_DIR)/meetings/final
+
+eco-check-meetings-bad: eco
+	$(call expect_failure,$(CHECKS_DIR)/meetings_bad.log,$(PYTHON) scripts/check_meetings.py $(MEETINGS_ARGUMENTS) \
+	  --case replay_first --break-case tests/cases/meetings_replay_after_insert.json \
+	  --work $(CHECKS_DIR)/meetings/bad,differs from the reference model)
+
+# NO REJECTED LOOKUP AT A TOUCH'S WRITE
+# A proof on revision B's pipeline and bucket way write logic, every other
+# input free and the store macro read as anything, that a lookup rejected by
+# the full compare never waits at an edge where a touch's write is due with
+# an insert of its bucket waiting, and a cover that such an edge is reached.
+# The RTL's own concurrent assertions are the bench's, and are left out of
+# the copy. The bad case drops the match lock from the lookup's S0 condition.
+FORMAL_DIR = $(CHECKS_DIR)/touch_reentry
+FORMAL_RTL := fpi_pkg fpi_sram_64x256 fpi_slice_pipe fpi_bucket_write
+LOCK_TERM := \&\& (!lock_q || reentry_q) \&\& !hold_lookups
+
+define formal_copy
+	rm -rf $(1) && mkdir -p $(1)/rtl
+	for name in $(FORMAL_RTL); do grep -v "^\s*assert property" $(ECO_DIR)/rtl/$$name.sv > $(1)/rtl/$$name.sv || exit 1; done
+	cp model/formal/touch_reentry.sv model/formal/touch_reentry.sby $(1)/
+endef
+
+.PHONY: prove-touch-reentry prove-touch-reentry-bad
+prove-touch-reentry: eco
+	$(call formal_copy,$(FORMAL_DIR))
+	@cd $(FORMAL_DIR) && { timeout 600 sby -f touch_reentry.sby > sby.log 2>&1; status=$$?; \
+	grep -h "DONE" sby.log; \
+	if [ $$status -ne 0 ]; then tail -20 sby.log; echo "FAIL prove-touch-reentry: sby ended with $$status"; exit 1; fi; \
+	echo "PASS prove-touch-reentry: proof $$(cat touch_reentry_prove/status), cover $$(cat touch_reentry_cover/status)"; }
+
+prove-touch-reentry-bad: eco
+	$(call formal_copy,$(FORMAL_DIR)_bad)
+	sed -i 's/$(LOCK_TERM)/\&\& !hold_lookups/' $(FORMAL_DIR)_bad/rtl/fpi_slice_pipe.sv
+	! grep -q "(!lock_q || reentry_q)" $(FORMAL_DIR)_bad/rtl/fpi_slice_pipe.sv
+	@cd $(FORMAL_DIR)_bad && timeout 600 sby -f touch_reentry.sby prove > sby.log 2>&1; status=$$?; \
+	if grep -q "^FAIL" touch_reentry_prove/status; then echo "PASS prove-touch-reentry-bad: $$(cat touch_reentry_prove/status)"; \
+	else tail -20 sby.log; echo "FAIL prove-touch-reentry-bad: sby ended with $$status without a counterexample"; exit 1; fi

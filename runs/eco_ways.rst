@@ -87,4 +87,8 @@ What this found:
   so the insert is seldom still waiting when a touch of its bucket falls
   due. Whether the two meetings can be reached at all was not established.
 
-Both misses are row ``eco-touch-meetings`` in ``signoff/pending``.
+Both misses were row ``eco-touch-meetings`` in ``signoff/pending``. The
+slice-level cases of ``eco_meetings.rst`` since reach the replay taken first
+and TB-8 with TB-3, and a proof on the RTL rules out the rejected lookup
+waiting, so the row is gone. The counts of the top-level runs above are
+unchanged.
