@@ -255,6 +255,13 @@ Verification
   insert into the touched bucket waits at the head of the insert queue, by
   what the slice takes there (TB-3 and TB-7). The probe only counts; its
   figures and the cases that no run reaches are in ``runs/eco_ways.rst``.
+* ``make eco-check-meetings`` drives revision B's slice alone at its ports,
+  edge by edge, into each of those meetings and into TB-8's insert of the
+  touched key at the hit's write edge, and holds every case to the
+  reference model and the way monitors, on the RTL and on the ECO slice's
+  routed netlist. A lookup rejected by the full compare can never wait at a
+  touch's write edge, and ``make prove-touch-reentry`` proves that on the
+  RTL (``runs/eco_meetings.rst``).
 
 The testbench of revision B, its mutants and coverage, the layout ECO with
 its equivalence proof, and sign-off of both levels are recorded in

@@ -145,3 +145,9 @@ both are ``tool:`` rows in ``signoff/pending``. ``make check-frozen-top``
 stands in (0 cells added, removed or moved) and fails on a copy with one
 cell moved. The figures of both revisions and every own check are in
 ``signoff_release.rst``.
+
+For release 1.0 the top's configuration lost its ``[frozen]`` table and cell
+goals, since the ECO's freeze and budgets belong to the slice (review row
+RL-1), and the slice ECO's table gained placement (RL-2). The top's release
+run then gave SIGNOFF PASS with 30 checks (``signoff_release.rst``, "Release
+1.0").

@@ -216,3 +216,44 @@ Every figure is the one in the table above: setup +43.5, +38.9, +34.6 and
 96.7% and 93.3% (control 85% in all four). The largest run took 13.7 GB.
 ``make handoff`` afterwards wrote both folders on 575d0aa; their manifests
 read PASS and PASS for the base, PASS and OPEN for revision B.
+
+Release 1.0: revision B's freeze as specified
+---------------------------------------------
+
+Revision B's top had stood SIGNOFF OPEN, because its configuration asked the
+frozen check to compare the base top's layout with itself. That top is the
+base top unchanged, so its configuration now has no ``[frozen]`` table and no
+cell goals, and ``make check-frozen-top`` holds it equal to the base top. The
+slice ECO's table keeps placement as well, with the 31 removed and 5 moved
+base cells excepted, and ``make check-grid-eco`` holds its supply wiring
+equal to the base slice's. The ECO stage was run again to write its list of
+changed cells and gave the same DEF (``f08dbd1d``).
+
+On 2026-12-24 with signoff 1.6d, on the same four layouts (DEFs ``53cecf4a``,
+``fd86823c``, ``f08dbd1d``, ``fd86823c``) and the sources of d0becff, one run
+at a time: a whole run of the slice ECO in ``build/signoff/fpi_slice_eco_whole``,
+which the top reads, then ``--release`` on every configuration in
+``build/signoff/NAME_release``. The commits after d0becff change no file that
+these runs read.
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (whole, 8.9 min)
+   SIGNOFF PASS fpi_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults            (--release, 25.8 min)
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults          (--release, 9.2 min)
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (--release, 6.7 min)
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                (--release, 24.3 min)
+
+From the slice ECO's release run:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 80 s
+           note: placement: frozen.except allows 36 changes
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  goals        4 of 4 items passed, 0 s
+
+Every figure is unchanged: setup +43.5, +38.9, +34.6 and +38.9 ps, hold +8.7,
++4.7, +8.9 and +4.7 ps, IR drop 0.51% and 1.59%, the ECO 92 cells added and 5
+moved, batch 76 cycles and hit 12, mutants 93.3%, 93.3%, 96.7% and 93.3%
+(control 85% in all four).
