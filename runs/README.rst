@@ -390,14 +390,41 @@ capacity or more).
      - 
      - 
      - `signoff_clean.rst`_
+   * - release 1.0, both revisions
+     - slice and top
+     - d0becff sources (layouts equal to 0a5f555's)
+     - release sign-off of all four: PASS, PASS, PASS, PASS
+     - +43.5, +38.9, +34.6, +38.9
+     - 0
+     - +8.7, +4.7, +8.9, +4.7
+     - none
+     - 0
+     - 
+     - 
+     - `signoff_release.rst`_
+   * - clean checkout, release 1.0
+     - slice and top
+     - a897f11 (layouts equal to 0a5f555's)
+     - make signoff from empty build/: PASS, PASS, PASS, PASS
+     - +43.5, +38.9, +34.6, +38.9
+     - 0
+     - +8.7, +4.7, +8.9, +4.7
+     - none
+     - 0
+     - 
+     - 
+     - `signoff_clean.rst`_
 
 Records that are not layout runs:
 
 * `eco_ways.rst`_: revision B's bucket way rules at the macro pins, on the
   RTL and on the routed layout netlists, and how often the runs reach each
   meeting of a touch and an insert of its bucket.
+* `eco_meetings.rst`_: revision B's slice-level cases of those meetings, on
+  the RTL and the ECO slice's netlist, and the proof that rules one out.
 
 .. _eco_ways.rst: eco_ways.rst
+.. _eco_meetings.rst: eco_meetings.rst
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
 .. _placement.rst: placement.rst

@@ -1,5 +1,5 @@
 Revision B: meetings of a touch and an insert at the slice
-=========================================================
+==========================================================
 
 The top-level bench reaches only one of the three meetings that the probe counts
 (see ``eco_ways.rst``), because a replay comes three edges after its own

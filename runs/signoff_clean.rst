@@ -1,6 +1,45 @@
 One make signoff from a clean checkout: both revisions
 ======================================================
 
+Release 1.0, on a897f11
+-----------------------
+
+``make signoff PNR_THREADS=8`` on a fresh clone of a897f11, the release
+commit, with an empty ``build/`` (linked to a new folder under
+``/var/cache``), on 2026-12-24 with signoff 1.6d. It took 106.4 minutes,
+exited 0 and peaked at 15.3 GB. It gave the same four DEFs byte for byte as
+the runs below and the release runs (``53cecf4a``, ``fd86823c``,
+``f08dbd1d``, ``fd86823c``), and the ECO stage the same list of removed and
+moved cells that ``signoff/fpi_slice_eco.toml`` excepts. One whole run at a
+time:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every own check and every bad case of ``make own-checks`` and ``make
+own-checks-revb`` passed, with the figures of the sections below. The checks
+new in this release:
+
+.. code-block:: text
+
+   PASS check-grid-eco: 2 supply nets, 22082 wires and vias and 8 via definition lines equal to the base slice's
+   PASS check-grid-eco-bad: FAIL check-grid-eco: the ECO slice's supply wiring differs from the base slice's in 2 places
+   PASS prove-touch-reentry-bad: FAIL 2 1
+   PASS prove-touch-reentry: proof PASS 0 0, cover PASS 0 1
+   PASS meetings RTL: 3 of 4 cases reached their meeting and 1 aimed at one that cannot arise, 4 of 4 kept the rules and the model
+   PASS meetings netlist final.v: 3 of 4 cases reached their meeting and 1 aimed at one that cannot arise, 4 of 4 kept the rules and the model
+   PASS eco-check-meetings-bad: replay_first: aimed replay_first, MISS; ... differs from the reference model: ...
+
+``make handoff`` in the same folder afterwards took 1.1 minutes. Both
+manifests name commit a897f11 and read PASS at both levels.
+
+Earlier runs
+------------
+
 ``make signoff PNR_THREADS=8`` on a fresh clone of commit 48092e1, with an
 empty ``build/`` (linked to a new folder under ``/var/cache``), on
 2026-12-24 with signoff 1.6d. It synthesized and laid out both levels of the
