@@ -15,6 +15,7 @@ help:
 -include mk/model.mk
 -include mk/checks.mk
 -include mk/eco.mk
+-include mk/rate.mk
 -include tools/eco.mk
 
 # SIGN-OFF GROUPS THAT NEED ONLY SOURCES
