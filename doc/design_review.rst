@@ -7,7 +7,10 @@ DR-01 to DR-12, the second SR-1 to SR-5. The protocol models and our own work
 added the rows after those, and a review of the first routed
 layouts gave LR-1 to LR-7. A review of revision B (touch on hit), from the
 requirements, the interface specification and the ECO plan, gave EB-1 to
-EB-8, and the work toward release 1.0 gave RL-1 to RL-3. Each row names the test or run that covers it.
+EB-8, and the work toward release 1.0 gave RL-1 to RL-3. The change of release
+1.1 to the reorder buffer, egress and verify was reviewed from the
+requirements and the updated plan alone, which gave RV11-1 and RV11-2 and
+RR-1 to RR-6. Each row names the test or run that covers it.
 Bench runs are named by their plusargs (``test=review`` and so on), model
 tests by their pytest name, and Murphi models by file.
 
@@ -477,6 +480,83 @@ tests by their pytest name, and Murphi models by file.
        slice's netlist, with the reference model and the way monitors;
        ``make prove-touch-reentry`` and ``-bad``; ``eco-check-meetings-bad``
        (the insert ahead of a ready replay); ``model/murphi/touch_reentry.m``
+   * - RV11-1
+     - Revision B's batch in slice order 0, 1, 2, 0, 3, 1, 2, 3, or the base
+       with one slice result held back a cycle: verify's round robin takes a
+       younger result first in one of every eight, and each verdict that
+       reaches the reorder buffer out of order is written and read back,
+       which halves the rate for the rest of the stream (131 cycles, worst
+       hit 48).
+     - high
+     - Egress has two skid entries and admits a verdict while at most two
+       are held or on their way, a head verdict that arrives while the path
+       is taken is held for a cycle instead of written, and verify grants the
+       ready result nearest the reorder buffer's head. The batch now takes 77
+       cycles with a worst hit of 13 in that order in both revisions.
+     - rate bench ``test=orders`` (interleaved, interleaved with a held
+       result), ``test=stream`` in both orders, ``test=drain``;
+       ``make rate-cases``, ``-revb``, ``-layout``, ``-revb-layout`` and
+       ``rate-cases-bad`` (the 1.0 RTL fails); ``model/murphi/rob_egress.m``
+   * - RV11-2
+     - A container miss early in a stream at one lookup a cycle, or a 40-cycle
+       ``res_ready`` stall, fills every in-flight table behind it. A release
+       could then wait behind a lookup that waits for an entry that only a
+       release frees.
+     - high
+     - Held by the design: ingress reserves an entry in the owning slice for
+       every accepted lookup. The plan's rule says so, and the deeper egress
+       keeps every verdict in it counted against the release queue.
+     - rate bench ``test=stall`` (a 64-cycle stall under a steady stream with
+       a miss early, recovering in 0 cycles), ``test=drain`` (a miss
+       followed by 100 hits)
+   * - RR-1
+     - The plan did not say what a head completion does while the ROB may not
+       send. If it waited at the front of the completion queue, verify, the
+       slices and dispatch would stall behind it while the release queue
+       waits for lookups in dispatch.
+     - high
+     - Such a completion is written like any other, and a write issues in
+       every cycle without a head read (as in the RTL).
+     - ``model/murphi/rob_egress.m`` (liveness; a head verdict written for
+       lack of egress room and of release room are reached)
+   * - RR-2
+     - A head verdict taken into the held entry while egress already holds
+       two with one on its way overflows egress.
+     - high
+     - The held entry counts as on its way, and taking it is admitted by the
+       same bound as a head read.
+     - egress assertions in every run; ``rob_egress.m`` (an admission bound
+       of three fails)
+   * - RR-3
+     - Verify issuing three results into one free completion queue entry.
+     - high
+     - Held by the design: verify issues only while the queue can take the
+       result and every result in its three stages. The plan now says so.
+     - ``fpi_queue`` overflow assertion in every run; ``test=drain``
+   * - RR-4
+     - A reset during the held chain that cleared the done flags but not the
+       completion queue would write a stale verdict after the reset.
+     - high
+     - Held by the design: the whole ``clk`` domain resets together. The plan
+       lists every register of the change that the reset clears.
+     - bench ``test=clk_reset`` and ``test=reset_sweep``
+   * - RR-5
+     - If departures reached the egress count a cycle late, the count would
+       read three in steady state and halve the rate again.
+     - medium
+     - Held by the design: ``res_ready`` enables the output register and the
+       skid moves at the same edge, and the ROB reads the registered count.
+     - rate bench ``test=stream`` (0 bubbles over the last 256 verdicts)
+   * - RR-6
+     - The plan claimed that a result held back a cycle costs one bubble. A
+       second hold-back while verify already runs one behind can be
+       reordered, and every verdict read back from the macro costs a cycle
+       that stays as latency while the stream goes on.
+     - medium
+     - The plan states both costs and how many hold-backs the 80-cycle batch
+       tolerates. No fix: the specified orders meet 80 and 16.
+     - rate bench ``test=orders`` (revision B, interleaved with a held
+       result: 79 cycles, worst hit 15)
 
 Surviving mutants
 -----------------

@@ -5,7 +5,8 @@ We check the verdict rules in two ways before the RTL is trusted. A Python
 reference model gives, for every accepted lookup, the set of verdicts that the
 interface specification allows. Two Murphi models check the protocol between
 the slices, the miss handler, the cache slots and egress, and the slice
-pipeline cycle by cycle. The Murphi models found four faults in the plan. Each
+pipeline cycle by cycle, and a third the reorder buffer and egress cycle by
+cycle. The Murphi models found four faults in the plan. Each
 is fixed below, and each is a test of the reference model and a case for the
 testbench.
 
@@ -178,10 +179,54 @@ What the pipeline model leaves out:
 * back pressure on ``rs_``.
 * a sweep longer than one word, and the Bloom bank select.
 
+Reorder buffer model
+--------------------
+
+``model/murphi/rob_egress.m`` is the top's reorder buffer and egress of
+release 1.1, one cycle per rule. Sequence numbers run modulo 8 with four
+lookups in use at once, the completion queue has three entries, egress has
+its output register and two skid entries, and the release queue has its
+eight. In each cycle verify may push a completion for any lookup in use that
+has not completed (with or without a verdict, while the queue has room),
+``res_ready`` takes any value, and the release queue may send its head on.
+The reorder buffer follows the plan's rules exactly: head read first, bypass,
+the held head, a write for any other verdict, the admission bound of two
+with read data and the held verdict counted, and the release test with a
+margin of two. The properties are:
+
+* egress never receives a verdict while its three entries are full,
+* verdicts leave in ``seq`` order, each once and with its own word,
+* the registered head flag equals the done flag at the head, read data and
+  the held verdict never meet, and no write lands on a done slot,
+* the release queue never takes a push while full,
+* from every state a verdict can still leave (liveness),
+* in a steady stream (``res_ready`` held at 1, completions in ``seq`` order,
+  a release sent on every cycle, entered with the completion queue empty),
+  once the macro is drained nothing is written to it again, and no cycle
+  passes without a departure while a verdict that could leave is waiting.
+
+The steady-stream property holds only while at most three releases are
+queued when the stream starts. At full rate a verdict is owed by the release
+waiting to be queued, by the one in egress and by the one on its way, and
+three owed plus the margin of two must fit in the eight entries. With four
+queued the model writes a head verdict to the macro for lack of release
+room. In the bench's streams releases wait for at most two lookups, so the
+queue stays below that.
+
+What the reorder buffer model leaves out:
+
+* verify's pipeline and its oldest-first grant. Completions arrive in any
+  order, which covers every order verify can give.
+* copies, so every verdict starts a release, the worst case for release
+  room.
+* dispatch's timing of releases, reduced to one free choice a cycle.
+* resets, the port enable and word contents (a word carries only its
+  ``seq``).
+
 Results
 -------
 
-``make model`` translates both models with rumur, compiles them with
+``make model`` translates the models with rumur, compiles them with
 ``cc -O2 -mcx16`` and runs them on three threads. It fails on an error, an
 abnormal end or a run past five minutes.
 
@@ -202,6 +247,11 @@ abnormal end or a run past five minutes.
      - 1,830,811
      - 4,374,179
      - 55 s
+     - no error
+   * - ``rob_egress.m``
+     - 74,026
+     - 1,019,439
+     - 5 s
      - no error
 
 To show that the properties can fail, we also ran each model with one rule of
@@ -235,6 +285,21 @@ the plan put back to an earlier or weaker form. These runs are not part of
    * - ``slice_pipe.m``
      - clear sweep that never starts
      - liveness fails
+   * - ``rob_egress.m``
+     - egress admission bound of three
+     - verdict sent to a full egress
+   * - ``rob_egress.m``
+     - bypass while read data is on the path
+     - verdict lost and the next one out of place
+   * - ``rob_egress.m``
+     - release margin of one, or the verdict on its way not owed
+     - release pushed into a full queue
+   * - ``rob_egress.m``
+     - release 1.0 admission bound of one
+     - macro written again after the drain
+   * - ``rob_egress.m``
+     - no held head
+     - macro written again after the drain
    * - ``messages.m``
      - fill-done names the miss handler's entry (DR-03)
      - fill-done names another lookup's entry

@@ -207,6 +207,98 @@ new probe, an insert or a Bloom set beats a probe, a verify read beats a fill
 write, the miss handler's read of the hold beats the ingress write, and the
 reorder buffer's head read beats a completion write.
 
+Reorder buffer rate (release 1.1)
+---------------------------------
+
+The reorder buffer (ROB) sends verdicts to egress in ``seq`` order. A
+completion from verify whose ``seq`` is the head goes straight on (bypass),
+and any other is written to the ROB macro at its ``seq`` and read back when
+it reaches the head. The macro is a single-ported ``fakeram_256x64``, and its
+head read beats a completion write. Egress holds the ``res_*`` output
+register and the entries behind it. ``res_ready`` arrives late, so it only
+enables the output register, and the ROB sends a verdict only when egress
+can hold it whatever ``res_ready`` does.
+
+Release 1.0 halves its rate for the rest of a stream once one verdict reaches
+the ROB after a later one. We traced it in the simulator on the rate bench's
+batch in slice order 0, 1, 2, 0, 3, 1, 2, 3 with one slice result held back
+a cycle (131 cycles, worst hit 48). From the held result on, the trace shows
+the ROB alternating between two cycles, for every verdict:
+
+* A head read issues, and its data holds the path into egress in the next
+  cycle. The completion for the new head arrives in that cycle and cannot
+  bypass, so it is written to the macro, and read back in the cycle after.
+  Each verdict takes the single port twice, and the backlog in the macro
+  never shrinks while lookups arrive one a cycle. Egress's admission rule
+  (at most one verdict in egress, counting a read in flight) would allow no
+  more either, because with verdicts leaving every cycle the output register
+  is always full.
+* Verify takes slice results by round robin. After the held result it stays
+  one result behind, so several slices hold a ready result in most cycles,
+  and round robin takes a younger one first wherever its pointer stands
+  past the older one's slice (in the trace seq 92 reaches the ROB before 91,
+  and 100 before 99). Each such reorder sends a verdict through the macro
+  again. The completion queue fills, verify issues every other cycle and
+  ``fp_ready`` falls.
+
+Release 1.1 fixes both at their cause, in the top only:
+
+* **Egress depth.** Egress has the output register and two skid entries. The
+  ROB issues a head read (or takes the head from the completion queue) only
+  while egress holds at most two verdicts, counting the one on its way. A
+  verdict reaches egress one cycle after a head read, so with verdicts
+  leaving every cycle egress holds one, one is on its way, and a head read
+  issues every cycle. A stall of ``res_ready`` never overflows egress, because
+  every verdict it can receive was counted when it was sent. Read data and
+  the held verdict both count as on their way. ``res_ready`` enables the
+  output register and the skid entries' moves at the same edge, so the
+  egress count seen by the ROB already includes the departure, and it feeds
+  no gate in front of the ROB.
+* **Held head.** A completion for the head that arrives while the path into
+  egress is taken, by read data or by the held verdict itself, is popped into
+  a one-entry register beside the macro (the held verdict) and goes to egress
+  in the next cycle, like read data. It is not written. Once the macro is
+  drained the ROB therefore returns to one verdict a cycle. At most one
+  verdict enters egress in any cycle.
+* **Head that cannot go on.** While the release test or egress admission
+  holds the ROB, a completion for the head is written to the macro like any
+  other, and a write issues in every cycle without a head read. A completion
+  at the head of the queue therefore never waits for egress or the release
+  queue, which would hold verify and the slices behind it.
+* **Head read first.** The head read keeps its priority over a completion
+  write, so the macro drains while verify's issue waits for room in the
+  completion queue. Every cycle in which the ROB sends nothing while
+  lookups arrive one a cycle costs one cycle, once: the late verdict's own
+  wait, and one cycle for each verdict read back from the macro. While the
+  stream goes on, that cost stays as completions waiting in the completion
+  queue (one cycle of latency each), and once the queue is full it shows at
+  ``fp_ready``. It is repaid when the stream pauses.
+* **Oldest first in verify.** Verify grants the ready result whose ``seq`` is
+  nearest the ROB head, by its distance from a registered copy of the head
+  modulo 256. Every waiting ``seq`` lies at or ahead of that copy, and a
+  ``seq`` comes back into use only after its verdict has left egress, when
+  the copy has long passed it. From a stream whose results arrive in time, a
+  result held back one cycle costs one bubble and no reorder. A second
+  hold-back while verify already runs one behind can leave only the next
+  result ready, which is then taken first and goes through the macro. The
+  batch has 80 - 76 = 4 cycles of margin, so the 80-cycle figure is met
+  with one hold-back, not with any number of them.
+* **Verify's issue.** As in 1.0, verify issues a result only while the
+  completion queue (six entries) can hold it and every result in verify's
+  three stages. A backlog in the queue therefore slows verify's issue rather
+  than overflowing the queue.
+* **Release accounting.** Each verdict in egress, read from the macro or held
+  still owes one release queue slot, and the ROB sends only while the owed
+  slots plus two fit, as before.
+
+The ROB keeps its one macro of 256 slots, and nothing is dropped or sent
+twice: the ROB's and egress's assertions check that no write lands on a
+done slot, that the held verdict and read data never meet, and that egress
+never receives a verdict while full. A reset of the ``clk`` domain clears,
+together, verify's stage flags and result queues, the completion queue, the
+ROB's done flags, head, read in flight and held verdict, egress's output
+register and skid count, and the head copy.
+
 Sizes
 -----
 

@@ -3,12 +3,13 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_THREADS ?= 3
 MODEL_TIME_LIMIT ?= 300
-MURPHI_MODELS := messages slice_pipe touch_reentry
+MURPHI_MODELS := messages slice_pipe touch_reentry rob_egress
 
 # The message model ends in a state whose only rule changes nothing.
 RUMUR_FLAGS_messages := --deadlock-detection stuck
 RUMUR_FLAGS_slice_pipe :=
 RUMUR_FLAGS_touch_reentry :=
+RUMUR_FLAGS_rob_egress :=
 
 .PHONY: model
 .SECONDARY: $(foreach name,$(MURPHI_MODELS),$(MODEL_BUILD)/$(name).c $(MODEL_BUILD)/$(name).bin)

@@ -9,7 +9,7 @@ module fpi_egress
   // VERDICTS FROM THE REORDER BUFFER
   input  logic verdict_valid,
   input  logic [63:0] verdict_word,
-  output logic [1:0] egress_count,
+  output logic [1:0] egress_count,              // output register and skid entries, 0 to 3
 
   // VERDICT OUT
   output logic res_valid,
@@ -40,8 +40,10 @@ module fpi_egress
 );
 
   logic out_valid;
-  logic skid_valid;
-  logic [63:0] skid_word;
+  logic [1:0] skid_count;
+  logic [63:0] skid_first;                      // oldest skid entry
+  logic [63:0] skid_second;
+  logic skid_first_load;
   logic [63:0] next_word;
   logic out_load;
   logic left;
@@ -53,13 +55,14 @@ module fpi_egress
   logic [1:0] departed_owner;                   // owning slice of seq departed
 
   // OUTPUT REGISTERS
-  // res_ready is late, so it only enables the output registers. The reorder buffer sends only
-  // while at most one entry is full, so no verdict arrives while the skid entry is full, and the
-  // skid entry takes the verdict that arrives as the caller stops.
+  // res_ready is late, so it only enables the output registers. Two skid entries take the
+  // verdicts that arrive while the caller stops. The reorder buffer sends only while at most
+  // two entries are full, counting the verdict on its way, so no verdict arrives while all
+  // three are.
   assign res_valid = out_valid && port_enable;
   assign left = res_valid && res_ready;
   assign out_load = !out_valid || res_ready;
-  assign next_word = skid_valid ? skid_word : verdict_word;
+  assign next_word = (skid_count != 2'd0) ? skid_first : verdict_word;
 
   always_ff @(posedge clk) begin
     if (out_load) begin
@@ -69,24 +72,35 @@ module fpi_egress
       res_entry <= next_word[63] ? next_word[22:16] : '0;
       res_ref_tag <= (!next_word[63] && next_word[62]) ? next_word[31:16] : '0;
     end
-    if (!skid_valid) begin
-      skid_word <= verdict_word;
+  end
+
+  // The oldest skid entry moves up when the output register takes it, and otherwise loads the
+  // arriving verdict while it is free or about to be. The second entry loads the arriving
+  // verdict in every cycle, and the count says whether it holds one.
+  assign skid_first_load = out_load ? skid_count != 2'd0 : skid_count == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (skid_first_load) begin
+      skid_first <= (skid_count == 2'd2) ? skid_second : verdict_word;
+    end
+    if (skid_count != 2'd2 || out_load) begin
+      skid_second <= verdict_word;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      skid_count <= '0;
     end else if (out_load) begin
-      out_valid <= skid_valid || verdict_valid;
-      skid_valid <= 1'b0;
+      out_valid <= skid_count != 2'd0 || verdict_valid;
+      skid_count <= (skid_count == 2'd0) ? 2'd0 : skid_count - 2'd1 + 2'(verdict_valid);
     end else begin
-      skid_valid <= skid_valid || verdict_valid;
+      skid_count <= skid_count + 2'(verdict_valid);
     end
   end
 
-  assign egress_count = 2'(out_valid) + 2'(skid_valid);
+  assign egress_count = 2'(out_valid) + skid_count;
 
   // OWNING SLICE PER SEQUENCE NUMBER
   // A lookup's entry is overwritten only after its release has gone, since its slot stays
@@ -134,6 +148,8 @@ module fpi_egress
   assign ev_copy = copy_left;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(verdict_valid && skid_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(verdict_valid && !out_load && skid_count == 2'd2));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> skid_count != 2'd3);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $past(rst_n, RESET_STAGES) === 1'b1 |-> !(skid_count != 2'd0 && !out_valid));
 
 endmodule

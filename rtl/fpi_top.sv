@@ -138,6 +138,7 @@ module fpi_top
   logic verdict_valid;
   logic [63:0] verdict_word;
   logic [1:0] egress_count;
+  logic [SEQ_BITS-1:0] rob_head;
 
   // MISS HANDLER
   logic hold_rd_valid;
@@ -533,6 +534,7 @@ module fpi_top
     .replay_done_valid(replay_done_valid),
     .replay_done_slice(replay_done_slice),
     .replay_done_entry(replay_done_entry),
+    .rob_head(rob_head),
     .completion_free(completion_free),
     .completion_valid(completion_valid),
     .completion_verdict(completion_verdict),
@@ -556,7 +558,8 @@ module fpi_top
     .release_pending(release_push),
     .release_free(release_free),
     .verdict_valid(verdict_valid),
-    .verdict_word(verdict_word)
+    .verdict_word(verdict_word),
+    .head_seq(rob_head)
   );
 
   // EGRESS

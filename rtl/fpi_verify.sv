@@ -46,6 +46,7 @@ module fpi_verify
   output logic [ENTRY_BITS-1:0] replay_done_entry,
 
   // COMPLETIONS TO THE REORDER BUFFER
+  input  logic [SEQ_BITS-1:0] rob_head,
   input  logic [COMPLETION_FREE_BITS-1:0] completion_free,
   output logic completion_valid,
   output logic completion_verdict,             // 0 for a first candidate that became a waiter
@@ -89,7 +90,11 @@ module fpi_verify
   logic [SLICES-1:0][QUEUE_COUNT_BITS-1:0] counts;
   logic [SLICES-1:0] request;
   logic [SLICES-1:0] pop;
-  logic [1:0] rr_pointer;
+  logic [SEQ_BITS-1:0] head_copy;
+  logic [SLICES-1:0][SEQ_BITS-1:0] distance;     // from the reorder buffer's head, modulo 256
+  logic low_pair_first;
+  logic high_pair_first;
+  logic low_pair_wins;
   logic [1:0] grant_slice;
   logic grant_found;
   logic issue;
@@ -145,21 +150,28 @@ module fpi_verify
     assign request[s] = counts[s] != '0;
   end
 
-  // ROUND ROBIN
+  // OLDEST FIRST
+  // The result nearest the reorder buffer's head is taken first, so that a result that
+  // arrives late is not passed by a younger one from another slice. Every waiting seq lies at
+  // or ahead of the head copy, which trails the head by a cycle. A seq comes back into use
+  // only after its verdict has left egress, and by then the copy has passed it.
   // A result is taken only when the completion queue can hold it and every result already in the pipe.
   assign in_pipe = 2'(select_valid) + 2'(read_stage_valid) + 2'(data_stage_valid);
   assign issue = grant_found && COMPLETION_FREE_BITS'(in_pipe) < completion_free;
 
   always_comb begin
-    grant_found = 1'b0;
-    grant_slice = rr_pointer;
-    for (int k = 0; k < SLICES; k++) begin
-      if (!grant_found && request[2'(rr_pointer + 2'(k))]) begin
-        grant_found = 1'b1;
-        grant_slice = 2'(rr_pointer + 2'(k));
-      end
+    for (int s = 0; s < SLICES; s++) begin
+      distance[s] = heads[s].seq - head_copy;
     end
   end
+
+  assign low_pair_first = !request[1] || (request[0] && distance[0] < distance[1]);
+  assign high_pair_first = !request[3] || (request[2] && distance[2] < distance[3]);
+  assign low_pair_wins = !(request[2] || request[3])
+                      || ((request[0] || request[1])
+                          && (low_pair_first ? distance[0] : distance[1]) < (high_pair_first ? distance[2] : distance[3]));
+  assign grant_found = request != '0;
+  assign grant_slice = low_pair_wins ? {1'b0, !low_pair_first} : {1'b1, !high_pair_first};
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -169,13 +181,11 @@ module fpi_verify
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rr_pointer <= '0;
+      head_copy <= '0;
       rs_credit <= '0;
       select_valid <= 1'b0;
     end else begin
-      if (issue) begin
-        rr_pointer <= grant_slice + 1'b1;
-      end
+      head_copy <= rob_head;
       rs_credit <= pop;
       select_valid <= issue;
     end
