@@ -1,8 +1,9 @@
 # REORDER BUFFER RATE
 # The rate bench's runs: the batch in each slice order, a long stream with one
-# forced wait, the reorder buffer's macro drained under res_ready stalls, and a
-# long res_ready stall under a steady stream. They run on the RTL of both
-# revisions and on the base's routed netlists, where each run takes minutes.
+# forced wait, the reorder buffer's macro drained under res_ready stalls, a long
+# res_ready stall under a steady stream, and STALE_WAYS read after each of 34
+# stale ways. They run on the RTL of both revisions and on the base's routed
+# netlists, where each run takes minutes.
 RATE_JOBS ?= 4
 RATE_ARGUMENTS = $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)" --jobs $(RATE_JOBS)
 RATE_TOP_NETLIST ?= $(LAYOUT_DIR)/top/final.v

@@ -22,6 +22,19 @@ workload = "test=workload"
 from_ns = "batch_start_ns"
 to_ns = "batch_end_ns"
 
+# BENCHES
+# The rate bench's counter run carries STALE_WAYS past 16, which no run of the
+# main bench does. It is built without the forced waits on the slices' result
+# ports, which Verilator keeps after the release and which the flattened designs
+# of the mutant runs have no port for. Its runs that need them are left out.
+[[extra_bench]]
+top = "fpi_tb_rate"
+files = ["tb/fpi_tb_pkg.sv", "tb/fpi_tb_rules.sv", "tb/fpi_tb_hash_driver.sv", "tb/fpi_tb_axi_memory.sv",
+         "tb/fpi_tb_ring_master.sv", "tb/fpi_tb_scoreboard.sv", "tb/fpi_tb.sv", "tb/fpi_tb_result_hold.sv",
+         "tb/fpi_tb_rate.sv"]
+defines = ["FPI_TB_UNFORCED"]
+plusargs = ["+test=counters", "+test=stall"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x256"

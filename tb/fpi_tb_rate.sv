@@ -150,9 +150,17 @@ module fpi_tb_rate;
     .ring_out_data(ring_out_data)
   );
 
+  // Sign-off's mutant runs flatten the design, so no slice port is left to force. Their build
+  // defines FPI_TB_UNFORCED and gets a hold that forces nothing.
+`ifdef FPI_TB_UNFORCED
+  fpi_tb_result_free u_hold (
+    .clk(clk)
+  );
+`else
   fpi_tb_result_hold u_hold (
     .clk(clk)
   );
+`endif
 
   // LIMITS OF THE SPECIFICATION
   localparam int BATCH = 64;
@@ -578,6 +586,76 @@ module fpi_tb_rate;
     check_counters("after the stall");
   endtask
 
+  // STALE WAYS COUNTED ONE BY ONE
+  // One container more than the cache has slots. Each puts its entries 0 to 3 into one of the six
+  // rows above the bulk rows and has one of them as its target. A row then holds at most three
+  // signatures in each slice, so no target's way is ever replaced by an insert.
+  localparam int ROTATION = fpi_pkg::SLOTS + 1;
+  localparam int STALE_ROUNDS = 2;
+  localparam int STALE_LEAST = 17;
+
+  // Every counter exactly. No lookup here meets another or reads past an error.
+  task automatic expect_counters(int stale, string where);
+    expect_register(REG_LOOKUPS, "LOOKUPS", lookups_counted, lookups_counted, where);
+    expect_register(REG_UNIQUES, "UNIQUES", uniques_counted, uniques_counted, where);
+    expect_register(REG_DUPLICATES, "DUPLICATES", duplicates_counted, duplicates_counted, where);
+    expect_register(REG_COPIES, "COPIES", 0, 0, where);
+    expect_register(REG_INDEX_READS, "INDEX_READS", index_reads_seen, index_reads_seen, where);
+    expect_register(REG_CONTAINER_READS, "CONTAINER_READS", container_reads_seen, container_reads_seen, where);
+    expect_register(REG_AXI_ERRORS, "AXI_ERRORS", 0, 0, where);
+    expect_register(REG_LOST_SIGNATURE, "LOST_SIGNATURE", 0, 0, where);
+    expect_register(REG_LOST_AXI, "LOST_AXI", 0, 0, where);
+    expect_register(REG_FALSE_MATCHES, "FALSE_MATCHES", 0, 0, where);
+    expect_register(REG_STALE_WAYS, "STALE_WAYS", stale, stale, where);
+    expect_register(REG_BLOOM_CLEARS, "BLOOM_CLEARS", 0, 0, where);
+  endtask
+
+  task automatic test_counters();
+    bit [39:0] rotation[$];
+    bit [255:0] targets[$];
+    int stale = 0;
+    start_up(0);
+    for (int i = 0; i < ROTATION; i++) begin
+      rotation.push_back(new_container(4, BULK_BUCKETS + i % 6));
+      targets.push_back(stored_hash(rotation[i], i % 4));
+    end
+
+    // first sightings set the Bloom bits
+    foreach (targets[i])
+      void'(offer(targets[i]));
+    wait_quiet();
+    expect_counters(stale, "after the first sightings");
+
+    // The first read of a container inserts its target's way. A later read of the same container
+    // means that it had been evicted, so its target's way named a slot that now holds another
+    // container and must have been cleared and counted.
+    for (int n = 0; n < (STALE_ROUNDS + 1) * ROTATION; n++) begin
+      int i = n % ROTATION;
+      bit [39:0] container = rotation[i];
+      int reads_before = reads_of_container.exists(container) ? reads_of_container[container] : 0;
+      int reads;
+      bit [15:0] tag = offer(targets[i]);
+      wait_quiet();
+      reads = reads_of_container.exists(container) ? reads_of_container[container] - reads_before : 0;
+      if (record_of[int'(tag)].kind != KIND_DUPLICATE)
+        fail($sformatf("sighting %0d of target %0d is not a duplicate", n / ROTATION + 2, i));
+      if (reads > 1)
+        fail($sformatf("sighting %0d of target %0d read its container %0d times", n / ROTATION + 2, i, reads));
+      if (reads == 1 && reads_before > 0)
+        stale++;
+      expect_register(REG_STALE_WAYS, "STALE_WAYS", stale, stale,
+                      $sformatf("sighting %0d of target %0d", n / ROTATION + 2, i));
+      if (n == ROTATION - 1)
+        expect_counters(stale, "after every container was fetched once");
+    end
+
+    $display("FIGURE stale_ways %0d", stale);
+    if (stale < STALE_LEAST)
+      fail($sformatf("only %0d stale ways were found, at least %0d are needed to carry STALE_WAYS past 16", stale,
+                     STALE_LEAST));
+    expect_counters(stale, "after the stale ways");
+  endtask
+
   // SEQUENCER
   initial begin : sequencer
     real limit_ns;
@@ -616,6 +694,7 @@ module fpi_tb_rate;
       "stream": test_stream();
       "drain": test_drain();
       "stall": test_stall();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("at most %0d results of a slice were queued behind a forced wait", u_hold.most_queued));
@@ -651,3 +730,24 @@ bind fakeram_256x64 fpi_tb_rob_macro u_write_count (
   .ce_in(ce_in),
   .we_in(we_in)
 );
+
+module fpi_tb_result_free (
+  input logic clk
+);
+  import fpi_tb_pkg::*;
+
+  int most_queued = 0;
+
+  task automatic probe_ports();
+    fail("bench: this build forces no wait, so its ports cannot be probed");
+  endtask
+
+  function automatic void arm(int slice, bit [15:0] tag, int cycles);
+    fail($sformatf("bench: no wait forced in slice %0d, this build forces none", slice));
+  endfunction
+
+  function automatic bit idle();
+    return 1;
+  endfunction
+
+endmodule
