@@ -16,7 +16,7 @@ SLICE_VIEWS := $(PNR_DIR)/slice/fpi_slice.lef \
 
 PNR_ENV_slice = FLOW_DIR=$(CURDIR)/flow LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=slice BUILD_DIR=$(PNR_DIR)/slice THREADS=$(PNR_THREADS) \
   NETLIST=$(SLICE_NETLIST) SDC_FILE=$(SLICE_SDC)
-PNR_ENV_top = FLOW_DIR=$(CURDIR)/flow LAYOUT_HOOKS=$(LAYOUT_HOOKS) LEVEL=top BUILD_DIR=$(PNR_DIR)/top THREADS=$(PNR_THREADS) \
+PNR_ENV_top = FLOW_DIR=$(CURDIR)/flow LAYOUT_HOOKS=$(LAYOUT_HOOKS) EDIT_HOOKS=$(CURDIR)/tools/edit_hooks.tcl LEVEL=top BUILD_DIR=$(PNR_DIR)/top THREADS=$(PNR_THREADS) \
   NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_SDC) \
   BLOCK_LEFS="$(PNR_DIR)/slice/fpi_slice.lef" \
   BLOCK_LIBS_SLOW="$(PNR_DIR)/slice/fpi_slice_slow.lib" \
@@ -102,7 +102,7 @@ $(eval $(call pnr_stage,top,6_global,5_scan,flow/place_global.tcl,flow/top/setti
 $(eval $(call pnr_stage,top,7_placed,6_global,flow/place_repair.tcl,flow/top/settings.tcl $(TOP_SDC)))
 $(eval $(call pnr_stage,top,8_cts,7_placed,flow/clock_tree.tcl,flow/top/settings.tcl $(TOP_SDC)))
 $(eval $(call pnr_stage,top,9_groute,8_cts,flow/route_global.tcl,flow/top/settings.tcl $(TOP_SDC)))
-$(eval $(call pnr_stage,top,10_route,9_groute,flow/route_detail.tcl,flow/top/settings.tcl $(TOP_SDC)))
+$(eval $(call pnr_stage,top,10_route,9_groute,flow/top/route_detail.tcl,tools/edit_hooks.tcl flow/top/settings.tcl $(TOP_SDC)))
 
 # PICTURES
 # laypnr draws nothing, so OpenROAD reads the placed DEF. The maps for the run
