@@ -135,6 +135,31 @@ repair_timing -hold -hold_margin $hold_margin
 port_hold_delays 0
 set_dont_use $hold_cells
 
+# SCAN ENABLE SLEW
+# scan_en is a constant in these timing modes, so repair never sees the slew
+# of its tree, while sign-off found its buffers over the 320 ps limit by up to
+# 4 ps where the kept area lengthens their nets. With the constant lifted, a
+# tree buffer whose net has a pin within 15% of the limit is sized up.
+set scan_slew_limit 272              ;# ps, 85% of the library's 320 ps
+set scan_sizes {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+unset_case_analysis [get_ports scan_en]
+foreach inst [$block getInsts] {
+  if {![string match scan_en_tree_* [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $scan_sizes $master]
+  set slew 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set pin_slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    set slew [expr {max($slew, $pin_slew)}]
+  }
+  if {$index >= 0 && $index < [llength $scan_sizes] - 1 && $slew > $scan_slew_limit} {
+    set larger [lindex $scan_sizes [expr {$index + 1}]]
+    puts [format "SCAN ENABLE %s %s to %s, slew %.1f ps" [$inst getName] $master $larger $slew]
+    replace_cell [$inst getName] $larger
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+
 end_edits $route_time_limit
 set left [close_route $violations]
 puts "ROUTE $left violations left after the edits"
