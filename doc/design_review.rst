@@ -581,6 +581,17 @@ and the same for the slice, on commit 55acc2d, gave these figures.
      - 16 of 20 (80%)
      - 17, 23, 91, 92, 97, 100
 
+The top's RTL of release 1.1 (commit 46a6178) was run again with
+``--only lock,design,bench,mutants``. The draw now takes mutant 100 in the
+reorder buffer's head counter, which the workload run catches. Mutant 7
+(bit 3 of the STALE_WAYS counter stuck at 0) survived the main bench, whose
+runs read that counter only as a rise of one across a stale way and no
+longer cross seven to eight between two reads. The rate bench's counter run,
+an extra bench of the top's configuration, now catches it: 28 of 30 over all
+modules and 17 of 20 in control logic, 27 of 30 by the main bench alone,
+which is what binds at a release. The survivors are 17, 23, 91, 92 and 97,
+as listed below.
+
 We read the RTL around each survivor and judged it against the interface
 specification. Where the specification fixes what the mutant changes, a case
 or a check now catches it, and we showed that check failing on a copy of the
@@ -617,6 +628,11 @@ them rest on these facts of the RTL:
        the events' input is 0, because ``arvalid_q`` is in reset, and the
        counters they feed are in reset on the same edges, so the counters
        still read zero. Nothing else shows the event registers.
+   * - top 7, ``fpi_regs.sv:136``
+     - Bit 3 of the STALE_WAYS counter is stuck at 0.
+     - The specification counts every stale way. Caught by the rate bench's
+       ``test=counters``, which finds 34 stale ways and reads the counter
+       exactly after each lookup (an extra bench, so not at a release).
    * - top 23, ``fpi_clock_gate.sv:9``
      - The clock gate of data bank 0 has its test pin inverted, so the
        bank's clock runs in every cycle.

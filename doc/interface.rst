@@ -225,6 +225,69 @@ exactly once. Once ``res_valid`` is 1, it and every ``res_*`` output hold until
 the edge at which ``res_ready`` is 1. The block can send one verdict a cycle
 while ``res_ready`` stays 1.
 
+Rate
+^^^^
+
+With ``res_ready`` held at 1 and hits offered one a cycle, spread evenly over
+the slices, the block answers one lookup a cycle. A lookup that is answered
+late, because it waited in its slice or because its verdict reached the
+reorder buffer after a later one, costs cycles once and never lowers the rate
+that follows:
+
+* A result that reaches verify late is not passed by a younger one, because
+  verify takes the ready result with the oldest ``seq``. A one-cycle wait
+  costs one cycle of the batch and of the hit latency.
+* A verdict that the reorder buffer must store for a longer wait costs about
+  one cycle more for each verdict stored, once. While lookups keep arriving
+  one a cycle that cost stays as latency, and ``fp_ready`` falls for a cycle
+  where the buffer's completion queue fills. Once the stored verdicts have
+  left, the buffer sends one verdict a cycle again.
+* A ``res_ready`` stall of any length loses nothing and costs only its own
+  cycles. After it, verdicts leave one a cycle again.
+* A slice takes at most one lookup every two to three cycles when its
+  lookups come back to back, because each hit holds one of the slice's nine
+  in-flight entries from acceptance until its release retires. A batch whose
+  lookups are not spread evenly in time over the slices is slower for that
+  reason.
+
+The rate bench (``tb/fpi_tb_rate.sv``) measures these rules. Its figures on
+the RTL of release 1.1, in the simulator, are below. A held result is a slice
+result held back one cycle at the slice's port, which is what verify sees of
+a lookup that waited a cycle in its slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 64-hit batch, slice order
+     - Base: cycles, worst hit
+     - Revision B: cycles, worst hit
+   * - round robin (slice i mod 4)
+     - 76, 12
+     - 76, 12
+   * - pairs (0, 0, 1, 1, 2, 2, 3, 3, ...)
+     - 76, 12
+     - 76, 12
+   * - 0, 1, 2, 0, 3, 1, 2, 3
+     - 76, 12
+     - 77, 13
+   * - round robin with one held result
+     - 77, 13
+     - 77, 13
+   * - 0, 1, 2, 0, 3, 1, 2, 3 with one held result
+     - 77, 13
+     - 79, 15
+   * - blocks of 16 a slice (not spread evenly in time)
+     - 144, 18
+     - 159, 19
+
+In a stream of 512 hits with one held result among the first 32, the last
+256 verdicts leave on 256 consecutive edges in both orders and both
+revisions. After a result held back 2 or 16 cycles, or a container miss
+followed by 100 hits, with ``res_ready`` stalls of 1 to 4 cycles while the
+stored verdicts drain, the last 64 verdicts leave on 64 consecutive edges.
+After a 64-cycle ``res_ready`` stall in a steady stream with a miss early,
+verdicts leave one a cycle from the first edge after the stall.
+
 Verdict rules
 ^^^^^^^^^^^^^
 
@@ -549,47 +612,22 @@ three touches, so the way port allows one hit every two cycles a slice.
   touch of the lookup before. No lookup waits, and the batch takes 76
   cycles with the worst hit at 12, as in the base revision, within the
   specification's 80 and 16.
-* A lookup that waits for a touch (TB-1) can reach verify after a lookup of
-  another slice that was accepted after it. Its verdict then reaches the
-  reorder buffer out of order, and the buffer writes it to its macro instead
-  of passing it straight on. While the head of the buffer is in the macro,
-  every verdict takes the macro twice, for its write and for the head read,
-  so the buffer sends at most one verdict every two cycles. Its completion
-  queue fills, verify takes a result only every other cycle, the slices run
-  out of result credits and ``fp_ready`` falls. A stream at one lookup a
-  cycle never lets the buffer empty its macro, so one wait halves the rate
-  for the rest of the stream.
-* The same 64 fingerprints offered in the repeating slice order 0, 1, 2, 0,
-  3, 1, 2, 3, which is even over the slices but not round robin, take 131
-  cycles with a worst hit of 48 in revision B, against 76 and 12 in the base
-  revision. The first wait is that of slice 0's second lookup (the fourth
-  offered), whose completion reaches the buffer after that of the fifth.
-  From then on 53 of the 64 verdicts go through the buffer's macro, and none
-  in the base revision. Revision B misses the specification's 80-cycle batch
-  and 16-cycle hit for such orders. The base revision behaves the same way
-  once one of its lookups waits. With the wait of that one lookup forced on
-  the base RTL, the batch takes 131 cycles with a worst hit of 48 as well,
-  so the cause lies in the top level and not in the slice's result credits.
-  The wait is the one that the requirement asks for, and the reorder buffer
-  and verify are top-level logic, which the ECO may not change, so the miss
-  stays.
+* A lookup that waits for a touch (TB-1) reaches verify a cycle late, and
+  the rate rules above apply to it. In the repeating slice order 0, 1, 2, 0,
+  3, 1, 2, 3 the batch takes 77 cycles with a worst hit of 13, against 76 and
+  12 in the base revision (rate bench ``test=orders``). Release 1.0 took 131
+  cycles with a worst hit of 48 there, because its reorder buffer halved its
+  rate after a late verdict.
 * In pairs (0, 0, 1, 1, 2, 2, 3, 3) revision B keeps 76 and 12. In blocks of
-  16 a slice the batch takes 159 cycles with a worst hit of 19, and 152 with
-  22 in the base revision, a miss of both.
+  16 a slice the batch takes 159 cycles with a worst hit of 19, against 144
+  and 18 in the base revision, since the way port allows one hit every two
+  cycles a slice.
 * In an otherwise idle block, a lookup accepted three edges after a hit into
   the same slice has its verdict after 13 cycles instead of 12. One
   accepted one, two or four edges after it is not delayed.
 
-The round-robin figures come from the testbench's workload run (sign-off
-bench group) on the RTL of revision B at commit 0bf91ee. The other orders
-were run in the simulator on the same commit, from a copy of the testbench
-in which the batch's lookup i takes entry 4 (i / 8) + s of its container,
-with s taken from the order instead of i mod 4, so that it falls in slice s.
-The forced wait holds slice 0's ``ways_busy`` high for the one cycle before
-the edge at which the fourth lookup would be read. That copy is not kept in
-the repository. The pair of lookups 13 cycles
-apart was measured the same way at commit df51b62. The testbench of
-revision B is to measure these orders on its own.
+The pair of lookups 13 cycles apart was measured in the simulator at commit
+df51b62, from a copy of the testbench that is not kept.
 
 AXI4 read master
 ----------------

@@ -28,8 +28,10 @@ TOP_SYNTH_NETLIST ?= $(BUILD)/syn/fpi_top/synth.v
 SRAM_MODELS := $(wildcard sim/fakeram*.v)
 
 OWN_CHECKS := check-scan check-reset check-gating check-flat-timing check-utilization check-channels check-slvt check-clock \
-  check-handoff-sdc
+  check-handoff-sdc rate-cases
 BAD_CASES := $(OWN_CHECKS:%=%-bad)
+# Runs on the routed netlists, whose bad case is the RTL's
+OWN_LAYOUT_RUNS ?= rate-cases-layout
 
 .PHONY: own-checks $(OWN_CHECKS) $(BAD_CASES) flat-timing-runs
 
@@ -37,7 +39,7 @@ BAD_CASES := $(OWN_CHECKS:%=%-bad)
 # verdicts are listed at the end.
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
-	@set -o pipefail; $(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS) $(BAD_CASES) 2>&1 | tee $(CHECKS_DIR)/own_checks.log; \
+	@set -o pipefail; $(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(OWN_CHECKS) $(BAD_CASES) $(OWN_LAYOUT_RUNS) 2>&1 | tee $(CHECKS_DIR)/own_checks.log; \
 	  status=$$?; echo "OWN CHECKS"; grep -E "^(PASS|FAIL) " $(CHECKS_DIR)/own_checks.log; exit $$status
 
 # expect_failure LOG, COMMAND, LINE
@@ -226,8 +228,9 @@ own-checks-revb: eco
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks LAYOUT_DIR=$(REVB_LAYOUT_DIR) CHECKS_DIR=$(BUILD)/checks_revb \
 	  SLICE_SYNTH_NETLIST=$(BUILD)/syn/fpi_slice_eco/synth.v CHECK_LAYOUT_TARGETS= CHECK_SYNTH_TARGETS= \
-	  GATING_DESIGN=design_eco.json OWN_CHECKS="$(filter-out check-handoff-sdc,$(OWN_CHECKS))" || status=1; \
+	  GATING_DESIGN=design_eco.json OWN_CHECKS="$(filter-out check-handoff-sdc rate-cases,$(OWN_CHECKS))" OWN_LAYOUT_RUNS= || status=1; \
 	$(MAKE) --no-print-directory check-frozen-top check-frozen-top-bad check-grid-eco check-grid-eco-bad check-handoff-sdc-revb \
 	  eco-check-ways eco-check-ways-layout eco-check-ways-bad prove-touch-reentry-bad \
-	  eco-check-meetings eco-check-meetings-layout eco-check-meetings-bad CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
+	  eco-check-meetings eco-check-meetings-layout eco-check-meetings-bad rate-cases-revb rate-cases-revb-layout \
+	  CHECKS_DIR=$(BUILD)/checks_revb || status=1; \
 	exit $$status

@@ -414,6 +414,42 @@ capacity or more).
      - 
      - 
      - `signoff_clean.rst`_
+   * - release 1.1 top, first route
+     - top
+     - c28b052
+     - routed; flat skew 108.6 ps, flat hold -1.7 ps
+     - +49.9
+     - 0
+     - +6.9
+     - none, up to 155% over the middle channel
+     - 70
+     - 
+     - 
+     - `rob_rate.rst`_
+   * - release 1.1 top, kept area and slice clock edits
+     - top
+     - 46a6178
+     - routed; sign-off electrical failed (27 scan enable pins up to 4 ps over 320 ps)
+     - +9.2
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 12,351
+     - 
+     - `rob_rate.rst`_
+   * - release 1.1 top, scan enable buffers sized up
+     - top
+     - 9aed558
+     - sign-off PASS (29), flat skew 91.2 ps
+     - +9.2
+     - 0
+     - +7.9
+     - none
+     - 0
+     - 12,352
+     - 
+     - `signoff_release_1_1.rst`_
 
 Records that are not layout runs:
 
@@ -438,3 +474,5 @@ Records that are not layout runs:
 .. _eco_revb.rst: eco_revb.rst
 .. _signoff_release.rst: signoff_release.rst
 .. _signoff_clean.rst: signoff_clean.rst
+.. _rob_rate.rst: rob_rate.rst
+.. _signoff_release_1_1.rst: signoff_release_1_1.rst
