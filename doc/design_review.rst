@@ -7,10 +7,10 @@ DR-01 to DR-12, the second SR-1 to SR-5. The protocol models and our own work
 added the rows after those, and a review of the first routed
 layouts gave LR-1 to LR-7. A review of revision B (touch on hit), from the
 requirements, the interface specification and the ECO plan, gave EB-1 to
-EB-8, and the work toward release 1.0 gave RL-1 to RL-3. The change of release
-1.1 to the reorder buffer, egress and verify was reviewed from the
-requirements and the updated plan alone, which gave RV11-1 and RV11-2 and
-RR-1 to RR-6. Each row names the test or run that covers it.
+EB-8, and the work toward release 1.0 gave RL-1 to RL-3. RV11-1 and RV11-2
+are the faults of release 1.1 that the plan's review names. The change of
+release 1.1 to the reorder buffer, egress and verify was reviewed from the
+requirements and the updated plan alone, which gave RR-1 to RR-6. Each row names the test or run that covers it.
 Bench runs are named by their plusargs (``test=review`` and so on), model
 tests by their pytest name, and Murphi models by file.
 

@@ -1,6 +1,91 @@
 One make signoff from a clean checkout: both revisions
 ======================================================
 
+Release 1.1, on d6933b3
+-----------------------
+
+``make signoff PNR_THREADS=8`` on a fresh clone of d6933b3, the release
+commit, with an empty ``build/`` (linked to a new folder under
+``/var/cache``), on 2026-12-25 with signoff 1.6d, on a newly set-up machine.
+It started at 06:20:53 and ended at 08:00:56 UTC, 100.1 minutes, and exited
+0; its peak memory was not measured. It gave the four DEFs of the records in
+``signoff_release_1_1.rst`` byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF sha256
+   * - base slice
+     - ``53cecf4a2aa82130e9ef1f6faf20490a1abc37a995132b437ba44f0d95ffc595``
+   * - revision B slice (ECO)
+     - ``f08dbd1d656f0ba580792f61744859ae90d80e8872bd0611572446b0c7115a46``
+   * - base top, and revision B top
+     - ``4b29a61295255a90e1c0a21af83efdb79e225bc58cb10e8163246327239c9e0c``
+
+The slice's and the ECO slice's are those of release 1.0. One whole run at a
+time, each in ``build/signoff/NAME_whole``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal those of ``signoff_release_1_1.rst``: setup +43.5,
++9.2, +34.6 and +9.2 ps; hold +8.7, +7.9 (shift) and +8.9 (func), +8.9, and
++7.9 and +8.9 ps; IR drop 0.51% and 1.61%; port registers 32.5, 18.4, 33.0
+and 18.4 ps from the mean arrival; clock slew 43.5 and 41.0 ps; power 52.9,
+332.6, 52.9 and 332.7 mW; revision B's slice 92 cells added and 5 moved.
+
+Every own check and every bad case of ``make own-checks`` and ``make
+own-checks-revb`` passed. Excerpt, base revision first:
+
+.. code-block:: text
+
+   PASS scan shift fpi_slice: 4 of 4 chains shift their pattern, longest 1386 flops
+   PASS scan shift fpi_top: 21 of 21 chains shift their pattern, longest 3302 flops
+   PASS reset simulation fpi_top: no control output unknown from the end of a 40 ns reset to 400 clk cycles after it
+   PASS gating netlist final.v final.v: 11 of 11 runs pass the clock gate and macro enable rules
+   PASS flat timing: setup 14.2 ps at slow func, hold 6.9 ps at fast shift
+   PASS slice utilization 51.96% on the final layout (target 52%, window 51% to 53%)
+   PASS slice channels widest 10.800 um on the final layout (at most 12 um)
+   PASS SLVT share top 10.0% on the final layout, 9334 of 93502 cells (RVT 75780, LVT 8388; taps, fill and decap not counted; at most 28%)
+   PASS clock insertion 505.7 ps at the latest clock pin, slow corner with derates (at most 595 ps)
+   PASS clock skew 91.2 ps across both levels, slow corner (at most 100 ps)
+   PASS clock skew 55.3 ps across both levels, fast corner (at most 100 ps)
+   PASS check-handoff-sdc: the hand-off SDC of both levels gives the project SDC's constraints in both modes at every corner
+   PASS rate RTL: 6 of 6 runs pass
+   PASS rate netlist final.v final.v: 6 of 6 runs pass
+   PASS rate-cases-bad: +test=drain: ERROR at 3435.500 ns: case wait2_stall1: the last 64 verdicts took 109 cycles, so the rate did not recover after the drain
+   (revision B)
+   PASS gating netlist final.v final.v: 12 of 12 runs pass the clock gate and macro enable rules
+   PASS flat timing: setup 14.0 ps at slow func, hold 6.9 ps at fast shift
+   PASS slice utilization 52.05% on the final layout (target 52%, window 51% to 53%)
+   PASS clock insertion 505.9 ps at the latest clock pin, slow corner with derates (at most 595 ps)
+   PASS clock skew 91.3 ps across both levels, slow corner (at most 100 ps)
+   PASS clock skew 55.7 ps across both levels, fast corner (at most 100 ps)
+   PASS frozen top: layout and netlist equal the base top's byte for byte (sha256 4b29a6129525), 0 cells added, removed or moved
+   PASS check-grid-eco: 2 supply nets, 22082 wires and vias and 8 via definition lines equal to the base slice's
+   PASS ways netlist final.v final.v: 12 of 12 runs keep the bucket way rules of revision B
+   PASS meetings netlist final.v: 3 of 4 cases reached their meeting and 1 aimed at one that cannot arise, 4 of 4 kept the rules and the model
+   PASS prove-touch-reentry: proof PASS 0 0, cover PASS 0 1
+   PASS rate RTL: 6 of 6 runs pass
+   PASS rate netlist final.v final.v: 6 of 6 runs pass
+   PASS check-handoff-sdc-revb: the hand-off SDC of both levels of revision B gives the project SDC's constraints in both modes at every corner
+
+The rate bench gave the same figures on the RTL and the routed netlists of
+each revision: batch and worst hit 76 and 12 in round robin, pairs and the
+interleaved order (revision B interleaved 77 and 13), 77 and 13 after one
+forced wait in round robin and interleaved (revision B interleaved 79 and
+15), blocks 144 and 18 (revision B 159 and 19); the last 256 verdicts of the
+stream in 255 cycles with no bubble; every drain tail 63 cycles for 64
+verdicts; no cycle lost after the 64-cycle stall; 34 stale ways.
+
+``make handoff`` in the same folder afterwards took 0.9 minutes. Both
+manifests name commit d6933b3 and read PASS at both levels.
+
 Release 1.0, on a897f11
 -----------------------
 
