@@ -47,12 +47,21 @@ Release runs
 ------------
 
 ``signoff run signoff/NAME.toml --release --out build/signoff/NAME_release``,
-one at a time, on the layouts above and the sources of the release commit.
+one at a time, in the build folder of the clean ``make signoff`` of the
+release commit d6933b3 (``signoff_clean.rst``, "Release 1.1"), on its four
+layouts (DEFs as above) and its sources, after its whole runs. On
+2026-12-25, signoff 1.6d, 08:01 to 09:09 UTC:
 
 .. code-block:: text
 
    SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Each gave the figures below. The base top's mutants check reads 90% (27 of
+30) at a release, where the counter run of the rate bench, an extra bench,
+does not count, and 93.3% in the whole runs.
 
 Figures
 -------
@@ -99,10 +108,10 @@ Figures
      - 52.9 mW
      - 332.6 mW (1.0: 331.3)
      - 52.9 mW
-     - 332.8 mW
+     - 332.7 mW
    * - Mutants, all and control
      - 93.3%, 85%
-     - 93.3%, 85% (90% by the main bench)
+     - 93.3%, 85% (90%, 85% at a release)
      - 96.7%, 85%
      - 93.3%, 85%
 
