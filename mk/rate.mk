@@ -9,7 +9,7 @@ RATE_ARGUMENTS = $(SRAM_MODELS:%=--model %) --simulate "$(CHECK_SIMULATE)" --job
 RATE_TOP_NETLIST ?= $(LAYOUT_DIR)/top/final.v
 RATE_SLICE_NETLIST ?= $(LAYOUT_DIR)/slice/final.v
 
-.PHONY: rate-cases rate-cases-layout rate-cases-revb rate-cases-revb-layout rate-cases-bad
+.PHONY: rate-cases rate-cases-layout rate-cases-revb rate-cases-revb-layout rate-cases-bad rate-cases-released-bad
 rate-cases:
 	$(PYTHON) scripts/check_rate.py --design design.json $(RATE_ARGUMENTS) --work $(CHECKS_DIR)/rate/rtl
 
@@ -29,3 +29,9 @@ rate-cases-revb-layout: eco
 rate-cases-bad:
 	$(call expect_failure,$(CHECKS_DIR)/rate_bad.log,$(PYTHON) scripts/check_rate.py --design design.json \
 	  --patch tests/cases/rob_release_1_0.patch $(RATE_ARGUMENTS) --work $(CHECKS_DIR)/rate/bad,did not recover after the drain)
+
+# The slice's in-flight match with the retiring entry put back. A lookup that reaches S1
+# together with its twin's release is then a copy of a verdict that has left.
+rate-cases-released-bad:
+	$(call expect_failure,$(CHECKS_DIR)/rate_released_bad.log,$(PYTHON) scripts/check_rate.py --design design.json \
+	  --patch tests/cases/inflight_match_retiring.patch --run +test=released $(RATE_ARGUMENTS) --work $(CHECKS_DIR)/rate/released_bad,before this lookup was accepted)

@@ -140,6 +140,7 @@ module fpi_inflight
   // S1 COMPARES
   logic [INFLIGHT_ENTRIES-1:0] key_equal;
   logic [INFLIGHT_ENTRIES-1:0] seq_equal;
+  logic [INFLIGHT_ENTRIES-1:0] retire_one;
   logic [INFLIGHT_ENTRIES-1:0] lookup_hits;
   logic [INFLIGHT_ENTRIES-1:0] free_one;
   logic allocate;
@@ -148,10 +149,13 @@ module fpi_inflight
     for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
       key_equal[i] = key_q[i] == s1_key;
       seq_equal[i] = seq_q[i] == s1_release_seq;
+      retire_one[i] = s1_release && valid_q[i] && seq_equal[i];
     end
   end
 
-  assign lookup_hits = valid_q & key_equal & ~skip;
+  // A lookup at S1 together with a release came in behind it, after that verdict had left, so
+  // the entry that the release retires is left out of its match.
+  assign lookup_hits = valid_q & ~retire_one & key_equal & ~skip;
   assign match = lookup_hits != '0;
   assign match_entry = encode(first_one(lookup_hits));
   assign free_one = first_one(~valid_q);
@@ -184,7 +188,6 @@ module fpi_inflight
   // ENTRY EVENTS
   logic [INFLIGHT_ENTRIES-1:0] allocate_one;
   logic [INFLIGHT_ENTRIES-1:0] write_one;
-  logic [INFLIGHT_ENTRIES-1:0] retire_one;
   logic [INFLIGHT_ENTRIES-1:0] replayed_one;
   logic [INFLIGHT_ENTRIES-1:0] outcome_one;
   logic [INFLIGHT_ENTRIES-1:0] verify_one;
@@ -194,7 +197,6 @@ module fpi_inflight
     for (int i = 0; i < INFLIGHT_ENTRIES; i++) begin
       allocate_one[i] = allocate && free_one[i];
       write_one[i] = s1_lookup && free_one[i];
-      retire_one[i] = s1_release && valid_q[i] && seq_equal[i];
       replayed_one[i] = s1_replay && s1_entry == ENTRY_BITS'(i);
       outcome_one[i] = (s3_unique || s3_candidate || s3_waiter) && s3_entry == ENTRY_BITS'(i);
       verify_one[i] = vf_valid_q && vf_entry_q == ENTRY_BITS'(i) && valid_q[i] && state_q[i] == VERIFYING;

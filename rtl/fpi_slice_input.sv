@@ -146,7 +146,7 @@ module fpi_slice_input
   // A release and a lookup that arrive together are queued release first. Dispatch sends a
   // release only after every lookup before its mark has left, so the lookup is a later one,
   // and it may carry the seq that the release frees. S0 takes the head release together with
-  // the lookup right behind it, since that lookup may see the entry or not.
+  // the lookup right behind it, and that lookup's match leaves out the entry being retired.
   // The queue shifts as S0 takes items, so the head is always at 0. The items that the match
   // lock sends back are known at S1 and pushed in again at the front.
   logic [ORDER_DEPTH-1:0] order_q;       // 1 for a release

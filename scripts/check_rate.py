@@ -16,7 +16,7 @@ TOP = "fpi_tb_rate"
 BENCH = ["tb/fpi_tb_pkg.sv", "tb/fpi_tb_rules.sv", "tb/fpi_tb_hash_driver.sv", "tb/fpi_tb_axi_memory.sv",
          "tb/fpi_tb_ring_master.sv", "tb/fpi_tb_scoreboard.sv", "tb/fpi_tb_result_hold.sv", "tb/fpi_tb_rate.sv"]
 RUNS = ["+test=orders", "+test=stream", "+test=stream +order=interleaved", "+test=drain", "+test=stall",
-        "+test=counters"]
+        "+test=counters", "+test=released"]
 ORDERS = ["round_robin", "pairs", "interleaved", "blocks", "round_robin_wait", "interleaved_wait"]
 FIGURE = re.compile(r"^FIGURE (\w+) (-?\d+)$")
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -38,6 +38,8 @@ def expected_figures(run):
         return ["stall_recover_cycles"]
     if test == "counters":
         return ["stale_ways"]
+    if test == "released":
+        return ["released_after", "released_copies"]
     raise ValueError(f"no figures are known for the run {run}")
 
 

@@ -656,6 +656,58 @@ module fpi_tb_rate;
     expect_counters(stale, "after the stale ways");
   endtask
 
+  // LOOKUP BEHIND ITS TWIN'S RELEASE
+  // A fresh fingerprint is Bloom negative and leaves as unique within a few cycles. Lookups with
+  // its key, Bloom bits and index bucket but other low bits follow it, and each tries every
+  // in-flight entry of the key before it allocates, so the slice's match lock is held for tens
+  // of cycles while their index reads take 400. The first fingerprint's release waits behind
+  // that lock, and the same fingerprint offered again after the verdict reaches the slice right
+  // behind the release. The rules then forbid a copy, since the verdict had left.
+  localparam int RELEASED_CASES = 40;
+  localparam int RELEASED_LEAST = 30;
+  localparam int RELEASED_LATENCY = 400;
+
+  task automatic test_released();
+    int after = 0;
+    int copies = 0;
+    start_up(0);
+    memory_latency_least = RELEASED_LATENCY;
+    memory_latency_most = RELEASED_LATENCY;
+    for (int c = 0; c < RELEASED_CASES; c++) begin
+      bit [255:0] first = fresh_hash(below(4));
+      int keyed = 3 + below(4);
+      bit [15:0] first_tag;
+      bit [15:0] again_tag;
+      record_t first_record;
+      record_t again_record;
+      first_tag = offer(first);
+      for (int k = 0; k < keyed; k++)
+        void'(offer(full_collider(first)));
+      again_tag = offer(first, 10 + below(8 * keyed));
+      wait_quiet();
+
+      first_record = record_of[int'(first_tag)];
+      again_record = record_of[int'(again_tag)];
+      if (first_record.kind != KIND_UNIQUE)
+        note($sformatf("case %0d: the first fingerprint was not unique, so it tests nothing", c));
+      else if (again_record.accept > first_record.depart) begin
+        after++;
+        if (again_record.kind == KIND_COPY) begin
+          copies++;
+          fail($sformatf("case %0d: tag %04h, accepted %0d cycles after the verdict of tag %04h left, is a copy of it",
+                         c, again_tag, again_record.accept - first_record.depart, first_tag));
+        end
+      end
+    end
+
+    $display("FIGURE released_after %0d", after);
+    $display("FIGURE released_copies %0d", copies);
+    if (after < RELEASED_LEAST)
+      fail($sformatf("only %0d of %0d cases offered the fingerprint again after its verdict, at least %0d are needed",
+                     after, RELEASED_CASES, RELEASED_LEAST));
+    check_counters("after the released cases");
+  endtask
+
   // SEQUENCER
   initial begin : sequencer
     real limit_ns;
@@ -695,6 +747,7 @@ module fpi_tb_rate;
       "drain": test_drain();
       "stall": test_stall();
       "counters": test_counters();
+      "released": test_released();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("at most %0d results of a slice were queued behind a forced wait", u_hold.most_queued));

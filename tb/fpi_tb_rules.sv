@@ -8,8 +8,8 @@ package fpi_tb_rules;
   // lookup, and the time at which its verdict left, is already known.
   //
   // Outcomes that the specification leaves free, all of which are accepted:
-  // - a lookup accepted at or after the edge at which an earlier identical
-  //   lookup's verdict left may be a copy of it or be decided by rules 2 to 4;
+  // - a lookup accepted at the edge at which an earlier identical lookup's
+  //   verdict left may be a copy of it or be decided by rules 2 to 4;
   // - a lookup that reaches its slice while a Bloom clear is on its way may see
   //   the summary before or after the clear;
   // - a stored fingerprint whose index read fails may still be a duplicate when
@@ -224,6 +224,9 @@ package fpi_tb_rules;
       if (ref_tag != earlier.tag)
         return $sformatf("copy of tag %04h, but the earlier lookup in flight has tag %04h",
                          ref_tag, earlier.tag);
+      if (lookup.accept > earlier.depart)
+        return $sformatf("copy of tag %04h, whose verdict left at cycle %0d, before this lookup was accepted",
+                         earlier.tag, earlier.depart);
       return "";
     end
     if (must_copy)
