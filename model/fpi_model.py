@@ -348,7 +348,8 @@ class ReferenceModel:
         for current in self.clear_choices(core, lookup):
             if owner is not None:
                 earlier = self.lookups[owner]
-                results.append((copy_of(earlier.tag), current, owner))
+                if earlier.left is None or lookup.accepted <= earlier.left:
+                    results.append((copy_of(earlier.tag), current, owner))
                 if earlier.left is None or lookup.accepted < earlier.left:
                     continue
             results.extend(self.decide(current, number))

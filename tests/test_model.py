@@ -109,10 +109,15 @@ def test_dr01_identical_lookup_before_departure_is_copy(offset):
     assert result == [{duplicate(0x10, 3)}, {unique}, {copy_of(0x31)}]
 
 
-@pytest.mark.parametrize("offset", [60, 61, 100])
-def test_dr01_identical_lookup_after_departure_is_free(offset):
-    events, dram, count = dr01_events(offset)
+def test_dr01_identical_lookup_at_departure_edge_is_free():
+    events, dram, count = dr01_events(60)
     assert sets(events, dram)[-1] == {copy_of(0x31), unique}
+
+
+@pytest.mark.parametrize("offset", [61, 62, 100])
+def test_dr01_identical_lookup_after_departure_is_decided(offset):
+    events, dram, count = dr01_events(offset)
+    assert sets(events, dram)[-1] == {unique}
 
 
 def test_dr01_second_unique_flagged():
@@ -133,7 +138,7 @@ def test_dr02_back_to_back_sets_on_one_word():
     events = [Lookup(1, first, 0, 20), Lookup(2, second, 1, 21), Lookup(3, first, 50, 70)]
     result = sets(events, dram)
     assert result[:2] == [{unique}, {unique}]
-    assert result[2] == {copy_of(1), duplicate(0x20, 5)}
+    assert result[2] == {duplicate(0x20, 5)}
     stream = [(20, 1, unique), (21, 2, unique), (70, 3, unique)]
     assert len(check(events, dram, stream)) == 1
 
@@ -144,9 +149,9 @@ def test_dr02_clear_then_unique():
     dram.store(known, container=0x21, entry=0)
     before = [Lookup(1, known, 0, 15)]
     clear = [BloomClear(requested=30, done=40)]
-    assert sets(before + [Lookup(2, known, 50, 60)], dram)[1] == {copy_of(1), duplicate(0x21, 0)}
-    assert sets(before + clear + [Lookup(2, known, 50, 60)], dram)[1] == {copy_of(1), unique}
-    assert sets(before + clear + [Lookup(2, known, 35, 60)], dram)[1] == {copy_of(1), unique, duplicate(0x21, 0)}
+    assert sets(before + [Lookup(2, known, 50, 60)], dram)[1] == {duplicate(0x21, 0)}
+    assert sets(before + clear + [Lookup(2, known, 50, 60)], dram)[1] == {unique}
+    assert sets(before + clear + [Lookup(2, known, 35, 60)], dram)[1] == {unique, duplicate(0x21, 0)}
 
 
 def test_dr02_sets_after_clear_survive():
@@ -162,8 +167,8 @@ def test_dr02_sets_after_clear_survive():
     result = sets(events, dram)
     for n in range(8):
         assert result[8 + n] == {unique}
-        assert result[16 + n] == {copy_of(n), unique, duplicate(0x22, n)}
-        assert result[24 + n] == {copy_of(0x100 + n), duplicate(0x22, 8 + n)}
+        assert result[16 + n] == {unique, duplicate(0x22, n)}
+        assert result[24 + n] == {duplicate(0x22, 8 + n)}
 
 
 # DR-03 FILL-DONE NAMES AN ENTRY THE SLICE NEVER LEARNS
@@ -196,7 +201,7 @@ def test_dr04_replay_after_slot_refill():
     events.append(Lookup(2, target, 500, 600))
     result = sets(events, dram)[count:]
     assert result[0] == {duplicate(0x40, 9)}
-    assert result[-1] == {copy_of(1), duplicate(0x40, 9)}
+    assert result[-1] == {duplicate(0x40, 9)}
 
 
 def test_dr04_container_held_twice():
@@ -227,7 +232,7 @@ def test_dr05_one_container_stream():
     events += [Lookup(0x100 + n, f, 400 + n, 700 + n) for n, f in enumerate(members)]
     result = sets(events, dram)
     assert all(item == {unique} for item in result[:128])
-    assert all(result[128 + n] == {copy_of(n), duplicate(0x50, n)} for n in range(128))
+    assert all(result[128 + n] == {duplicate(0x50, n)} for n in range(128))
 
 
 # DR-06 REGISTERED RES_READY CANNOT CARRY ONE VERDICT A CYCLE
@@ -341,10 +346,10 @@ def test_d2_acceptance_at_departure_edge():
 def test_d2_choices_follow_the_observed_verdict():
     dram = Dram()
     value = distinct(141)
-    events = [Lookup(1, value, 0, 10), Lookup(2, value, 12, 30), Lookup(3, value, 13, 31)]
-    assert sets(events, dram)[2] == {copy_of(1), copy_of(2), unique}
+    events = [Lookup(1, value, 0, 10), Lookup(2, value, 10, 30), Lookup(3, value, 13, 31)]
+    assert sets(events, dram)[2] == {copy_of(2), unique}
     assert sets(events, dram, [unique, unique, None])[2] == {copy_of(2)}
-    assert sets(events, dram, [unique, copy_of(1), None])[2] == {copy_of(1), unique}
+    assert sets(events, dram, [unique, copy_of(1), None])[2] == {unique}
 
 
 # SR-4 MATCH LOCK
@@ -401,7 +406,7 @@ def test_d6_five_signatures_in_one_bucket():
     events += [Lookup(0x10 + n, f, 300 + n, 500 + n) for n, f in enumerate(members)]
     result = sets(events, dram)[count:]
     assert result[:5] == [{duplicate(0x70 + n, n)} for n in range(5)]
-    assert result[5:] == [{copy_of(n), duplicate(0x70 + n, n)} for n in range(5)]
+    assert result[5:] == [{duplicate(0x70 + n, n)} for n in range(5)]
 
 
 def test_d5_waiters_bound_to_one_slot():
@@ -547,7 +552,7 @@ def test_mc3_bloom_set_then_probe_after_a_gap(gap):
     events = [Lookup(1, u, 0, 30), Lookup(2, x, gap, 31), Lookup(3, u, 100, 130)]
     result = sets(events, dram)
     assert result[:2] == [{unique}, {unique}]
-    assert result[2] == {copy_of(1), duplicate(0xE3, 2)}
+    assert result[2] == {duplicate(0xE3, 2)}
     stream = [(30, 1, unique), (31, 2, unique), (130, 3, unique)]
     assert len(check(events, dram, stream)) == 1
 
