@@ -51,7 +51,10 @@ Clocks and resets
        insertion.
 
 Both resets are synchronized inside the block and act as synchronous resets.
-Both clocks must run while a reset is asserted.
+Both clocks must run while a reset is asserted. ``ring_clk`` may stop outside
+a ring reset, and an access under way then completes when it runs again.
+While ``clk`` is stopped, frames are passed and ``ID`` is read, and an access
+to a ``clk``-domain register waits for ``clk``.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -73,8 +76,9 @@ Reset of the ``clk`` domain alone (``rst_n`` low, ``ring_rst_n`` high):
 
 * Every lookup in flight is discarded. No verdict is produced for it.
 * ``fp_ready``, ``res_valid`` and ``axi_arvalid`` are 0 from the second
-  ``clk`` edge after ``rst_n`` falls until the end of the reset, and
-  ``axi_rready`` is 0 as well.
+  ``clk`` edge after ``rst_n`` falls (they change at that edge, so a lookup
+  taken at it is discarded) until the end of the reset, and ``axi_rready``
+  is 0 as well.
 * The configuration registers return to their reset values and every counter
   to zero.
 * After ``rst_n`` rises, each slice clears its Bloom summary and bucket table
@@ -96,8 +100,12 @@ Reset of the ``clk`` domain alone (``rst_n`` low, ``ring_rst_n`` high):
 Reset of the ``ring_clk`` domain alone (``ring_rst_n`` low, ``rst_n`` high):
 
 * ``ring_out_valid`` is 0 from the second ``ring_clk`` edge after
-  ``ring_rst_n`` falls until the end of the reset. A frame held in the ring
-  node is lost, and frames arriving during the reset are dropped.
+  ``ring_rst_n`` falls until the end of the reset, and a frame held in the
+  ring node is lost.
+* A frame that arrives at the first ``ring_clk`` edge after ``ring_rst_n``
+  falls may still be passed on or answered, and a write in it may take
+  effect. Frames arriving from the second edge until the end of the reset
+  are dropped.
 * A register write that had reached the ``clk`` side before the reset may or
   may not take effect. The order is free.
 * Lookups, configuration registers and counters are unaffected.
@@ -140,7 +148,7 @@ both 1. ``fp_valid`` may rise and fall in any cycle, and ``fp_tag`` and
 ``fp_hash`` need only be stable at that edge. The block can take one lookup a
 cycle. ``fp_ready`` falls while:
 
-* the ``clk`` domain is in reset or sweeping its memories,
+* the ``clk`` domain is in reset or sweeping its memories after reset,
 * 256 lookups are accepted and their verdicts have not left (the reorder
   buffer has 256 slots),
 * any slice could have no free in-flight entry for a new lookup. ``fp_ready``
@@ -229,10 +237,13 @@ Rate
 ^^^^
 
 With ``res_ready`` held at 1 and hits offered one a cycle, spread evenly over
-the slices, the block answers one lookup a cycle. A lookup that is answered
-late, because it waited in its slice or because its verdict reached the
-reorder buffer after a later one, costs cycles once and never lowers the rate
-that follows:
+the slices, the block answers one lookup a cycle. Spread evenly means that
+each slice gets two of every eight lookups, counted in groups from the first.
+Orders at random over the slices are not covered and can take longer.
+
+A lookup that is answered late, because it waited in its slice or because its
+verdict reached the reorder buffer after a later one, costs cycles once and
+never lowers the rate that follows:
 
 * A result that reaches verify late is not passed by a younger one, because
   verify takes the ready result with the oldest ``seq``. A one-cycle wait
@@ -251,9 +262,13 @@ that follows:
   reason.
 
 The rate bench (``tb/fpi_tb_rate.sv``) measures these rules. Its figures on
-the RTL of release 1.1, in the simulator, are below. A held result is a slice
-result held back one cycle at the slice's port, which is what verify sees of
-a lookup that waited a cycle in its slice.
+the RTL of release 1.1, in the simulator, are below. A hit's latency counts
+cycles from the accepting edge to the edge after which the verdict is first
+offered. A batch counts from the edge that accepts its first lookup to the
+edge at which its last verdict is taken, which with ``res_ready`` held at 1
+is one edge later than its last verdict is first offered. A held result is
+a slice result held back one cycle at the slice's port, which is what verify
+sees of a lookup that waited a cycle in its slice.
 
 .. list-table::
    :header-rows: 1
@@ -340,9 +355,9 @@ counted in a ring register:
 
    * - Case
      - Counter
-   * - The Bloom summary was cleared since F was last seen, and F is Bloom
-       negative (the dedup window ended).
-     - ``BLOOM_CLEARS`` (clears, not lookups)
+   * - The Bloom summary was cleared by a Bloom clear or by ``rst_n`` since F
+       was last seen, and F is Bloom negative (the dedup window ended).
+     - ``BLOOM_CLEARS`` (clears, not lookups). A reset is not counted.
    * - The first DRAM index entry with F's signature names another
        fingerprint (48-bit signature collision, or a stale index).
      - ``LOST_SIGNATURE``
@@ -371,8 +386,13 @@ Requests that meet on one resource
      - Every lookup sees the sets of all lookups that reached the slice
        before it, as if they were applied one at a time. A clear request
        takes effect after every set that was pending when it arrived, and
-       before any lookup that reaches the slice after the clear started. The
-       order of a clear against lookups in flight in the top is free.
+       before any lookup that reaches the slice after the clear started. A
+       lookup whose verdict left before the ``CONTROL`` write was sent sees
+       the summary before the clear, one accepted after the write's frame
+       returns sees it after, and for the rest the order is free. A clear
+       holds every lookup in its slice until its sweep ends (256 cycles).
+       ``fp_ready`` does not fall for it, so lookups are still taken until a
+       slice runs out of in-flight entries.
    * - Same bucket
      - An insert and a probe meet in the slice in arrival order. Whether a
        probe sees an insert that was sent in the same cycle is free. The
@@ -381,8 +401,9 @@ Requests that meet on one resource
    * - Same cache slot
      - A slot is chosen as the victim of a new container only when no fill is
        running into it and no lookup that was given a locator in it is still
-       waiting for its compare. A candidate that names a slot being filled is
-       treated as in rule 3 and joins the fill.
+       waiting for its compare. A new container takes an empty slot while one
+       is left. A candidate that names a slot being filled goes on to rule 4,
+       and joins that fill if the index names its container.
    * - Same container
      - A container is read from DRAM at most once while it is resident or
        being fetched. Misses that name it join that fill.
@@ -625,6 +646,11 @@ three touches, so the way port allows one hit every two cycles a slice.
 * In an otherwise idle block, a lookup accepted three edges after a hit into
   the same slice has its verdict after 13 cycles instead of 12. One
   accepted one, two or four edges after it is not delayed.
+* An order that is spread evenly can still send four lookups in a row to one
+  slice where two groups of eight meet (for example 1, 1, 2, 2, 3, 3, 0, 0,
+  0, 0, 3, 3, 2, 2, 1, 1, repeated). The fourth then waits for three
+  touches, and revision B misses the specification's 80 and 16 for some
+  such orders. The rate bench runs no such order.
 
 The pair of lookups 13 cycles apart was measured in the simulator at commit
 df51b62, from a copy of the testbench that is not kept.
@@ -686,9 +712,9 @@ be interleaved beat by beat and may return in any order. An error on any beat
 of a burst fails the miss that issued it. ``axi_rready`` may fall while fill
 writes wait for the data banks.
 
-Index bucket address: ``INDEX_BASE + 64 * (index_bucket mod 2^INDEX_BITS)``.
-The bucket is one 512-bit beat with four entries. Entry ``e`` occupies bits
-``[128e+127:128e]``:
+Index bucket address: ``INDEX_BASE + 64 * (index_bucket mod 2^INDEX_BITS)``
+(64-bit sum, wrapping). The bucket is one 512-bit beat with four entries.
+Entry ``e`` occupies bits ``[128e+127:128e]``:
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +767,8 @@ Register ring
    * - ``[47]``
      - write (1) or read (0)
    * - ``[46]``
-     - done: set by the node that performed the access
+     - done: set by the node that took the frame, also when it answers with
+       ``error`` = 1
    * - ``[45]``
      - error: unknown address, or the ``clk`` domain in reset
    * - ``[44:40]``
@@ -782,7 +809,11 @@ dropped.
      - rw
      - 0
      - bit 0: write 1 to clear the Bloom summary of every slice. Reads 1
-       until every slice has finished its clear sweep.
+       until every slice has finished its clear sweep. A request while a
+       clear runs is served by at most one more sweep, and ``BLOOM_CLEARS``
+       counts the two as one clear. The exception is a request that reaches
+       the ``clk`` domain in the cycle in which a clear is counted, which
+       starts and counts a clear of its own.
    * - 0x02
      - ``STATUS``
      - ro
@@ -823,17 +854,17 @@ dropped.
      - ``UNIQUES``
      - ro
      - 0
-     - unique verdicts sent
+     - unique verdicts taken at the result port
    * - 0x12
      - ``DUPLICATES``
      - ro
      - 0
-     - duplicate verdicts sent
+     - duplicate verdicts taken at the result port
    * - 0x13
      - ``COPIES``
      - ro
      - 0
-     - copy verdicts sent
+     - copy verdicts taken at the result port
    * - 0x14
      - ``INDEX_READS``
      - ro
@@ -876,11 +907,16 @@ dropped.
      - 0
      - Bloom clears completed
 
-Counters count by one and wrap at 2^32. A write to a read-only or unknown
-address changes nothing and returns ``error`` = 1 only for an unknown address.
-A read of an unknown address returns 0 with ``error`` = 1. Configuration
-registers must be written only while no lookup is in flight. The Bloom clear
-may be requested at any time.
+Bits not named read 0 and ignore writes. Counters count by one and wrap at
+2^32. A write to a read-only or unknown address changes nothing and returns
+``error`` = 1 only for an unknown address. A read of an unknown address
+returns 0 with ``error`` = 1.
+
+Configuration registers must be written only after every accepted lookup's
+verdict has been taken, and no lookup is offered until the write's frame has
+returned. Resident containers stay cached, by ID, across a change of
+``INDEX_BASE`` or ``CONTAINER_BASE``, and ``rst_n`` empties the cache. The
+Bloom clear may be requested at any time.
 
 Clock gates and macro enables
 -----------------------------

@@ -62,11 +62,14 @@ trace written by the testbench and exits 1 on any fault.
      - every verdict that left, with ``cycle``, ``tag``, ``kind`` and
        ``container``, ``entry`` or ``ref_tag``
 
-Numbers may be written as hexadecimal strings. A Bloom clear takes effect
-somewhere between ``requested`` (the ring write is sent) and ``done`` (a few
-cycles after the frame returns). The tests in ``tests/test_model.py`` write
-each design review case (DR-01 to DR-08, DR-11, SR-1 to SR-5) and each
-counterexample below as an event sequence with its expected verdict sets.
+Numbers may be written as hexadecimal strings. A Bloom clear is placed among
+the lookups by ``requested`` (the edge at which the ``CONTROL`` write is sent)
+and ``done`` (the edge at which the write's frame returns). A lookup whose
+verdict left before ``requested`` sees the summary before the clear, one
+accepted after ``done`` sees it after, and for the rest both outcomes are
+kept. The tests in ``tests/test_model.py`` write each design review case
+(DR-01 to DR-08, DR-11, SR-1 to SR-5) and each counterexample below as an
+event sequence with its expected verdict sets.
 
 Bucket table model
 ------------------
