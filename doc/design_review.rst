@@ -10,7 +10,9 @@ requirements, the interface specification and the ECO plan, gave EB-1 to
 EB-8, and the work toward release 1.0 gave RL-1 to RL-3. RV11-1 and RV11-2
 are the faults of release 1.1 that the plan's review names. The change of
 release 1.1 to the reorder buffer, egress and verify was reviewed from the
-requirements and the updated plan alone, which gave RR-1 to RR-6. Each row names the test or run that covers it.
+requirements and the updated plan alone, which gave RR-1 to RR-6. RV12-1
+is a fault of the slice's in-flight match that a directed bench case found
+after release 1.1. Each row names the test or run that covers it.
 Bench runs are named by their plusargs (``test=review`` and so on), model
 tests by their pytest name, and Murphi models by file.
 
@@ -557,6 +559,23 @@ tests by their pytest name, and Murphi models by file.
        tolerates. No fix: the specified orders meet 80 and 16.
      - rate bench ``test=orders`` (revision B, interleaved with a held
        result: 79 cycles, worst hit 15)
+   * - RV12-1
+     - E is unique and its verdict leaves while three lookups with E's key
+       and other low bits hold slice 0's match lock behind their index
+       reads. E's release waits at the head of the slice's stream, and E's
+       fingerprint, offered again 2 to 85 cycles after the verdict, queues
+       right behind it. S0 takes the release and that lookup together, the
+       lookup matches the entry that the release retires, and it comes back
+       as a copy of E's tag, which the caller may already have reused.
+     - high
+     - The match at S1 leaves out the entry that a release retires in the
+       same cycle. A lookup accepted after a verdict left is decided by rules
+       2 to 4, in both revisions.
+     - rate bench ``test=released`` (40 cases, on the RTL and routed
+       netlists of both revisions); ``make rate-cases-released-bad`` (the old
+       match fails, 40 copies in 40 cases); ``test_dr01_*`` and
+       ``test_d2_*`` in ``tests/test_model.py``; the testbench rules in every
+       bench run
 
 Surviving mutants
 -----------------

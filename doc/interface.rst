@@ -309,15 +309,20 @@ Verdict rules
 The verdict of a lookup L with fingerprint F is decided as follows.
 
 1. **Copy.** If an earlier lookup E with fingerprint F is in flight when L
-   reaches its slice, L is a copy and ``res_ref_tag`` is E's tag. E is always
-   a lookup that was not itself a copy. E is in flight from its acceptance
-   until its release retires in the slice, which is some cycles after E's
-   verdict leaves the port. So:
+   is accepted, L is a copy and ``res_ref_tag`` is E's tag. E is always a
+   lookup that was not itself a copy. E is in flight from its acceptance
+   until the edge at which its verdict leaves the port. So:
 
    * if L is accepted before the edge at which E's verdict leaves, L is a
      copy of E;
-   * if L is accepted at or after that edge, L may be a copy of E or may be
-     decided by rules 2 to 4. The order is free.
+   * if L is accepted at that edge, L may be a copy of E or may be decided
+     by rules 2 to 4. The order is free;
+   * if L is accepted after that edge, L is decided by rules 2 to 4.
+
+   E's in-flight entry stays reserved until its release retires in the
+   slice, some cycles after the verdict leaves. That time shows only in the
+   entries free for new lookups (``fp_ready`` and the rate below), never in
+   a verdict or a counter.
 
    Two lookups with equal fingerprints that are both accepted before either
    verdict leaves never both return unique.

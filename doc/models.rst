@@ -21,8 +21,9 @@ verdict rules of the interface specification and returns one set of verdicts
 per lookup. The set holds one verdict where the specification fixes it and
 several where it leaves the order free:
 
-* a lookup accepted at or after the edge at which an identical owner's verdict
-  left may be a copy of it or be decided afresh,
+* a lookup accepted at the edge at which an identical owner's verdict left
+  may be a copy of it or be decided afresh, and one accepted after that edge
+  is decided afresh,
 * a lookup whose time in flight overlaps a Bloom clear may see the summary
   before or after the clear,
 * an AXI error that more than one lookup in flight could have met may have
@@ -181,6 +182,10 @@ What the pipeline model leaves out:
   the cycle after it is sent.
 * back pressure on ``rs_``.
 * a sweep longer than one word, and the Bloom bank select.
+* a release and the lookup behind it taken at S0 together. The model takes
+  one of them a cycle, so the release always retires before that lookup's
+  match, and the rate bench's ``test=released`` covers the pair (review row
+  RV12-1).
 
 Reorder buffer model
 --------------------

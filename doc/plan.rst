@@ -65,7 +65,9 @@ Lookup flow
    fingerprint is compared in full with the lookup's own.
 6. The reorder buffer returns verdicts in order. When a verdict leaves the
    port, a release for its ``seq`` joins the slice's stream behind every
-   lookup accepted before that edge, and retires at S1.
+   lookup accepted before that edge, and retires at S1. A lookup that
+   reaches S1 together with the release came after it and does not match
+   the entry being retired.
 7. A miss stays in its slice as a waiter. The miss handler reads the DRAM
    index bucket, makes the named container resident (joining a fill in
    progress, or reading the container into a victim slot and inserting its
