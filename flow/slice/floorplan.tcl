@@ -24,7 +24,9 @@ foreach inst [$block getInsts] {
 # The height is set by the taller column. The width puts the routed layout's
 # cells and taps, estimated as the synthesized cells times the measured growth,
 # at the target utilization of the rows left outside the macros, rounded to
-# the nearest step, but no narrower than the columns and channels.
+# the nearest step, but no narrower than the columns and channels. That width
+# is printed for the netlist given, and the outline fixed at RTL freeze is
+# used, so that a small RTL fix does not move the top's floorplan.
 set bloom [[ord::get_db] findMaster $bloom_master]
 set way [[ord::get_db] findMaster $way_master]
 set store [[ord::get_db] findMaster $store_master]
@@ -38,7 +40,8 @@ set row_height [expr {$height - $cut_rows * 0.27}]
 set layout_area [expr {$cell_area * $layout_growth}]
 set width [expr {($layout_area / $utilization + $macro_area) / $row_height}]
 set min_width [expr {2 * $column_width + $middle_width + $west_channel + $east_channel_min}]
-set width [expr {round(max($width, $min_width) / $width_step) * $width_step}]
+set derived_width [expr {round(max($width, $min_width) / $width_step) * $width_step}]
+set width $frozen_width
 set core_utilization [expr {100.0 * $layout_area / ($width * $row_height - $macro_area)}]
 
 puts "OUTLINE derivation"
@@ -46,6 +49,7 @@ puts [format "  synthesized cells %9.1f um2" $cell_area]
 puts [format "  layout estimate   %9.1f um2 (growth %.3f)" $layout_area $layout_growth]
 puts [format "  macros            %9.1f um2" $macro_area]
 puts [format "  rows              %9.3f um high of %.3f" $row_height $height]
+puts [format "  derived width     %9.3f um, outline width %.3f um" $derived_width $width]
 puts [format "  die %.3f x %.3f um, %.1f um2, estimate at %.1f%% of the rows outside the macros" \
         $width $height [expr {$width * $height}] $core_utilization]
 

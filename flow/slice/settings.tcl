@@ -11,6 +11,7 @@ set north_band 6.0                 ;# pin escape above the edge columns
 set store_band 15.12               ;# above the store, where the rs_ pins turn west and east
 set macro_gap 2.16                 ;# between stacked macros in a column
 set width_step 0.432               ;# site and M5 track grid both
+set frozen_width 103.248           ;# outline of release 1.1, held since RTL freeze
 set height_step 2.16               ;# row and M4 track grid both
 
 # MACROS
