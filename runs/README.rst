@@ -458,9 +458,13 @@ Records that are not layout runs:
   meeting of a touch and an insert of its bucket.
 * `eco_meetings.rst`_: revision B's slice-level cases of those meetings, on
   the RTL and the ECO slice's netlist, and the proof that rules one out.
+* `inflight_match.rst`_: the slice's in-flight match behind a release, the
+  bench case before and after its fix, and the layouts of release 1.2 with
+  their whole runs.
 
 .. _eco_ways.rst: eco_ways.rst
 .. _eco_meetings.rst: eco_meetings.rst
+.. _inflight_match.rst: inflight_match.rst
 .. _slice_store_band.rst: slice_store_band.rst
 .. _top_test_pins.rst: top_test_pins.rst
 .. _placement.rst: placement.rst

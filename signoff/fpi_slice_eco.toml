@@ -67,42 +67,39 @@ except = [
   "u_buckets.u_write.touch_q*",  # the touch's one new flop joins an existing clock leaf of the bucket write logic
   # BASE CELLS THAT THE ECO REMOVED OR MOVED
   # Written by make eco-frozen-list from the ECO stage's eco_changed_cells.txt.
-  "_20545_",  # removed, its function replaced by the edits from the changed RTL
-  "_20549_",  # removed, its function replaced by the edits from the changed RTL
-  "_20566_",  # removed, its function replaced by the edits from the changed RTL
-  "_20568_",  # resized by the ECO's second timing repair round and placed again legally
-  "_20846_",  # resized by the ECO's second timing repair round and placed again legally
-  "_20861_",  # resized by the ECO's second timing repair round and placed again legally
-  "_20992_",  # removed, its function replaced by the edits from the changed RTL
-  "_22777_",  # removed, its function replaced by the edits from the changed RTL
-  "_22778_",  # removed, its function replaced by the edits from the changed RTL
-  "_22781_",  # removed, its function replaced by the edits from the changed RTL
-  "_22782_",  # removed, its function replaced by the edits from the changed RTL
-  "_22863_",  # removed, its function replaced by the edits from the changed RTL
-  "_22865_",  # removed, its function replaced by the edits from the changed RTL
-  "_22869_",  # removed, its function replaced by the edits from the changed RTL
-  "_22870_",  # removed, its function replaced by the edits from the changed RTL
-  "_22943_",  # removed, its function replaced by the edits from the changed RTL
-  "_22952_",  # removed, its function replaced by the edits from the changed RTL
-  "_22954_",  # removed, its function replaced by the edits from the changed RTL
-  "_22955_",  # removed, its function replaced by the edits from the changed RTL
-  "_22956_",  # removed, its function replaced by the edits from the changed RTL
-  "_23036_",  # removed, its function replaced by the edits from the changed RTL
-  "_23037_",  # removed, its function replaced by the edits from the changed RTL
-  "_23038_",  # removed, its function replaced by the edits from the changed RTL
-  "_23040_",  # removed, its function replaced by the edits from the changed RTL
-  "_23041_",  # removed, its function replaced by the edits from the changed RTL
-  "_23042_",  # removed, its function replaced by the edits from the changed RTL
-  "_24763_",  # resized by the ECO's second timing repair round and placed again legally
-  "_32730_",  # removed, its function replaced by the edits from the changed RTL
-  "_32731_",  # removed, its function replaced by the edits from the changed RTL
-  "_32732_",  # removed, its function replaced by the edits from the changed RTL
-  "_32733_",  # removed, its function replaced by the edits from the changed RTL
-  "hold3263",  # removed, a repair buffer on a net that the edits rewire
-  "rebuffer2863",  # removed, a repair buffer on a net that the edits rewire
-  "rebuffer2970",  # resized by the ECO's second timing repair round and placed again legally
-  "rebuffer796",  # removed, a repair buffer on a net that the edits rewire
-  "rebuffer797",  # removed, a repair buffer on a net that the edits rewire
+  "_20594_",  # removed, its function replaced by the edits from the changed RTL
+  "_21385_",  # removed, its function replaced by the edits from the changed RTL
+  "_22520_",  # removed, its function replaced by the edits from the changed RTL
+  "_22658_",  # removed, its function replaced by the edits from the changed RTL
+  "_22877_",  # removed, its function replaced by the edits from the changed RTL
+  "_23020_",  # removed, its function replaced by the edits from the changed RTL
+  "_23022_",  # removed, its function replaced by the edits from the changed RTL
+  "_23023_",  # removed, its function replaced by the edits from the changed RTL
+  "_23024_",  # removed, its function replaced by the edits from the changed RTL
+  "_23025_",  # removed, its function replaced by the edits from the changed RTL
+  "_23115_",  # removed, its function replaced by the edits from the changed RTL
+  "_23116_",  # removed, its function replaced by the edits from the changed RTL
+  "_23118_",  # removed, its function replaced by the edits from the changed RTL
+  "_23119_",  # removed, its function replaced by the edits from the changed RTL
+  "_23120_",  # removed, its function replaced by the edits from the changed RTL
+  "_23203_",  # removed, its function replaced by the edits from the changed RTL
+  "_23204_",  # removed, its function replaced by the edits from the changed RTL
+  "_23205_",  # removed, its function replaced by the edits from the changed RTL
+  "_23208_",  # removed, its function replaced by the edits from the changed RTL
+  "_23209_",  # removed, its function replaced by the edits from the changed RTL
+  "_23291_",  # removed, its function replaced by the edits from the changed RTL
+  "_23292_",  # removed, its function replaced by the edits from the changed RTL
+  "_23293_",  # removed, its function replaced by the edits from the changed RTL
+  "_23296_",  # removed, its function replaced by the edits from the changed RTL
+  "_23297_",  # removed, its function replaced by the edits from the changed RTL
+  "_23298_",  # removed, its function replaced by the edits from the changed RTL
+  "_32773_",  # removed, its function replaced by the edits from the changed RTL
+  "_32774_",  # removed, its function replaced by the edits from the changed RTL
+  "_32775_",  # removed, its function replaced by the edits from the changed RTL
+  "_32776_",  # removed, its function replaced by the edits from the changed RTL
+  "hold3321",  # removed, a repair buffer on a net that the edits rewire
+  "rebuffer2784",  # removed, a repair buffer on a net that the edits rewire
+  "rebuffer755",  # resized by the ECO's second timing repair round and placed again legally
   # END OF BASE CELLS
 ]
 reason = "the ECO's own changes: its new flop on a clock leaf, the cells that its edits remove and the base cells that its timing repair resizes and places again"
