@@ -205,10 +205,11 @@ Candidate cuts are found on random patterns, of which a quarter align the
 bits of one index across registers and a quarter make each register word
 uniform, so that register compares come out true, then confirmed on plain
 random patterns and proved. The edited netlist is proved equal to the
-changed RTL's before anything is placed. On fca1f7e the ECO adds 92 cells,
-removes 31 and moves 5; the new cells lie between the middle ways rather
-than in the rooms beside their pin edges, since the placer puts them next to
-the compare logic they read (``runs/eco_revb.rst``).
+changed RTL's before anything is placed. On the slice of release 1.2
+(06ea410) the ECO adds 106 cells, removes 32, resizes 33 in place and moves
+1 (``runs/inflight_match.rst``). The new cells lie between the middle ways
+rather than in the rooms beside their pin edges, since the placer puts them
+next to the compare logic they read (``runs/eco_revb.rst``).
 
 Verification
 ------------

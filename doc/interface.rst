@@ -262,7 +262,7 @@ never lowers the rate that follows:
   reason.
 
 The rate bench (``tb/fpi_tb_rate.sv``) measures these rules. Its figures on
-the RTL of release 1.1, in the simulator, are below. A hit's latency counts
+the RTL of release 1.2, in the simulator, are below. A hit's latency counts
 cycles from the accepting edge to the edge after which the verdict is first
 offered. A batch counts from the edge that accepts its first lookup to the
 edge at which its last verdict is taken, which with ``res_ready`` held at 1

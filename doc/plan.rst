@@ -331,7 +331,10 @@ gives 3,677 um2, a width of 103.248 um and a die of 103.248 x 138.240 um =
 14,273 um2, inside the specification's window of 14,200 to 14,450 um2. The
 routed slice holds 3,659.5 um2 of cells and taps, 51.96%
 (``runs/signoff_closing.rst``). The script ``flow/slice/floorplan.tcl`` does
-the same arithmetic on the netlist it is given.
+the same arithmetic on the netlist it is given and prints it, but lays out
+the outline fixed at RTL freeze. The fixed in-flight match of release 1.2
+adds 27 synthesized cells, and the arithmetic then rounds to 103.680 um, one
+site step wider. Its routed slice holds 52.05% (``runs/inflight_match.rst``).
 
 The top is 44.928 + 4 x 103.248 + 3 x 10.8 + 40.176 = 530.928 um wide (west
 strip, slices, channels, east strip) and 302.4 um high, 160,553 um2.

@@ -450,6 +450,54 @@ capacity or more).
      - 12,352
      - 
      - `signoff_release_1_1.rst`_
+   * - slice, in-flight match fixed, derived outline 103.680 um
+     - slice
+     - e4085a2
+     - sign-off 28 passed, record failed (wire length 2% over), stopped
+     - +47.9
+     - 0
+     - +3.9
+     - 
+     - 0
+     - 3,595
+     - 
+     - `inflight_match.rst`_
+   * - release 1.2 slice, outline held at 103.248 um
+     - slice
+     - 06ea410
+     - sign-off PASS (28)
+     - +47.9
+     - 0
+     - +10.8
+     - 
+     - 0
+     - 3,610
+     - 52.05%
+     - `inflight_match.rst`_
+   * - release 1.2 top
+     - top
+     - 06ea410
+     - sign-off PASS (29), flat skew 86.7 ps
+     - +37.9
+     - 0
+     - +8.6
+     - 
+     - 0
+     - 11,840
+     - 
+     - `inflight_match.rst`_
+   * - release 1.2 ECO slice, revision B
+     - slice
+     - 06ea410 with ``eco/rtl.patch``
+     - sign-off PASS (29), 106 cells added, 1 moved
+     - +41.2
+     - 0
+     - +10.8
+     - 
+     - 0
+     - 3,617
+     - 52.15%
+     - `inflight_match.rst`_
 
 Records that are not layout runs:
 
