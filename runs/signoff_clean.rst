@@ -1,6 +1,86 @@
 One make signoff from a clean checkout: both revisions
 ======================================================
 
+Release 1.2, on 09f9865
+-----------------------
+
+``make signoff PNR_THREADS=8`` on a fresh clone of 09f9865, the release
+commit, with an empty ``build/`` (linked to a new folder under
+``/var/cache``), on 2026-12-25 with signoff 1.6d. It started at 18:50:55 and
+ended at 20:39:41 UTC, 108.8 minutes, and exited 0; its peak memory was not
+measured. CI ran on another clone at the same time for its first 15
+minutes. It gave the four DEFs of the records in ``inflight_match.rst``
+byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF sha256
+   * - base slice
+     - ``c5de1e5de9e3c8c2bcb87176376ad5e6357cb44794b35b2be0a5e3c6f0a3a1a5``
+   * - revision B slice (ECO)
+     - ``fabe4873cf7da8acb46ba35669d74b98bdb89b4135aa11735c68f06f150342b9``
+   * - base top, and revision B top
+     - ``95444403681b7216b09a4cfe566ee4e832921a93c6a75c2335206f12626fabb0``
+
+One whole run at a time, each in ``build/signoff/NAME_whole``:
+
+.. code-block:: text
+
+   SIGNOFF PASS fpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS fpi_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS fpi_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal those of the records in ``inflight_match.rst``: setup
++47.9, +37.9, +41.2 and +37.9 ps; hold +10.8, +8.6, +10.8 and +8.6 ps; IR
+drop 0.39% and 1.59%; port registers 30.6, 39.2, 30.6 and 39.2 ps from the
+mean arrival; clock slew 45.6 and 45.3 ps; power 52.8, 331.7, 52.9 and
+331.9 mW; revision B's slice 106 cells added and 1 moved.
+
+Every own check and every bad case of ``make own-checks`` and ``make
+own-checks-revb`` passed. Excerpt, base revision first:
+
+.. code-block:: text
+
+   PASS scan shift fpi_slice: 4 of 4 chains shift their pattern, longest 1386 flops
+   PASS scan shift fpi_top: 21 of 21 chains shift their pattern, longest 3302 flops
+   PASS reset simulation fpi_top: no control output unknown from the end of a 40 ns reset to 400 clk cycles after it
+   PASS gating netlist final.v final.v: 11 of 11 runs pass the clock gate and macro enable rules
+   PASS flat timing: setup 26.8 ps at slow func, hold 9.3 ps at fast shift
+   PASS slice utilization 52.05% on the final layout (target 52%, window 51% to 53%)
+   PASS slice channels widest 10.800 um on the final layout (at most 12 um)
+   PASS SLVT share top 11.8% on the final layout, 10460 of 88969 cells (RVT 70582, LVT 7927; taps, fill and decap not counted; at most 28%)
+   PASS clock insertion 489.9 ps at the latest clock pin, slow corner with derates (at most 595 ps)
+   PASS clock skew 86.7 ps across both levels, slow corner (at most 100 ps)
+   PASS clock skew 64.5 ps across both levels, fast corner (at most 100 ps)
+   PASS check-handoff-sdc: the hand-off SDC of both levels gives the project SDC's constraints in both modes at every corner
+   PASS rate RTL: 7 of 7 runs pass
+   PASS rate netlist final.v final.v: 7 of 7 runs pass
+   (revision B)
+   PASS gating netlist final.v final.v: 12 of 12 runs pass the clock gate and macro enable rules
+   PASS flat timing: setup 19.8 ps at slow func, hold 9.3 ps at fast shift
+   PASS slice utilization 52.15% on the final layout (target 52%, window 51% to 53%)
+   PASS clock insertion 489.9 ps at the latest clock pin, slow corner with derates (at most 595 ps)
+   PASS clock skew 86.7 ps across both levels, slow corner (at most 100 ps)
+   PASS clock skew 64.5 ps across both levels, fast corner (at most 100 ps)
+   PASS frozen top: layout and netlist equal the base top's byte for byte (sha256 95444403681b), 0 cells added, removed or moved
+   PASS check-grid-eco: 2 supply nets, 22082 wires and vias and 8 via definition lines equal to the base slice's
+   PASS check-handoff-sdc-revb: the hand-off SDC of both levels of revision B gives the project SDC's constraints in both modes at every corner
+   PASS ways netlist final.v final.v: 12 of 12 runs keep the bucket way rules of revision B
+   PASS prove-touch-reentry: proof PASS 0 0, cover PASS 0 1
+   PASS meetings netlist final.v: 3 of 4 cases reached their meeting and 1 aimed at one that cannot arise, 4 of 4 kept the rules and the model
+   PASS rate RTL: 7 of 7 runs pass
+   PASS rate netlist final.v final.v: 7 of 7 runs pass
+
+The rate bench gave the figures of release 1.1 on the RTL and the routed
+netlists of each revision, and its released run found 40 lookups offered
+again after their twin's verdict and no copy among them.
+
+``make handoff`` in the same folder afterwards took 0.8 minutes. Both
+manifests name commit 09f9865 and read PASS at both levels.
+
 Release 1.1, on d6933b3
 -----------------------
 
