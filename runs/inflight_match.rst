@@ -137,10 +137,11 @@ again with ``--only power,ir,levels --record``.
 
 The top's worst setup path in release 1.1 ran from cache bank 0's read data
 to verify through a detour around the channel area that global route keeps
-free. In this layout the worst setup path is the input ``fp_valid`` to
-ingress, at +37.9 ps, and no path of the detour is among the worst. The
-slice's views moved by a few picoseconds, and the top's timing-driven
-placement found another solution. The port registers moved from 18.4 ps to
+free. In this layout the five worst setup paths of ``clk`` at SS all run
+from the input ``fp_valid`` to ingress's registers, at +37.9 to +46.5 ps
+(the report's ``setup.rpt`` of the top's run). The slice's views moved by a
+few picoseconds, and the top's timing-driven placement found another
+solution. The port registers moved from 18.4 ps to
 39.2 ps from their mean arrival, inside the 50 ps limit.
 
 Not run
