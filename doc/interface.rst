@@ -159,6 +159,10 @@ cycle. ``fp_ready`` falls while:
   that may be accepted meanwhile. A slice's last free entry is therefore
   reserved only when two of its lookups are accepted on consecutive edges,
   and otherwise ``fp_ready`` falls with one entry of that slice still free.
+* the oldest accepted lookup that has not been sent to its slice waits,
+  because that slice already holds six lookups that it has not matched, and a
+  second lookup has been accepted behind it. A slice matches no lookup while
+  a Bloom clear sweep runs.
 
 While ``res_ready`` is held at 0, lookups are taken until one of these
 conditions holds. A copy returns its entry reservation when it is answered, so
@@ -396,8 +400,10 @@ Requests that meet on one resource
        the summary before the clear, one accepted after the write's frame
        returns sees it after, and for the rest the order is free. A clear
        holds every lookup in its slice until its sweep ends (256 cycles).
-       ``fp_ready`` does not fall for it, so lookups are still taken until a
-       slice runs out of in-flight entries.
+       ``fp_ready`` does not fall for the clear itself. Lookups are taken
+       until one of the conditions under "Fingerprint in" holds, which
+       during the sweep allows eight lookups into one slice, or 26 in
+       round-robin order.
    * - Same bucket
      - An insert and a probe meet in the slice in arrival order. Whether a
        probe sees an insert that was sent in the same cycle is free. The
